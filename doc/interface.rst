@@ -1,0 +1,411 @@
+Despina-FCE interface
+=====================
+
+This is what the ports and registers of ``despina_fce`` and of its partition ``fce_link`` do, in
+enough detail to verify the core from its pins. The arithmetic of the channel itself is in the
+specification (sections *Noise source* to *Receive summers*).
+
+Conventions
+-----------
+
+A complex sample is 32 bits with I in bits [31:16] and Q in bits [15:0], each a two's-complement
+16-bit number. ``>>>`` is an arithmetic shift right, so it rounds towards minus infinity.
+``sat16(v)`` clamps ``v`` to [-32768, 32767]. A cycle is a cycle of ``clk_core`` unless a clock is
+named. A slot is five consecutive ``clk_core`` cycles, and the core handles one sample of each
+transmit stream per slot.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1,228.8 MHz (813.8 ps), five times the sample rate
+   * - ``clk_cfg``
+     - in
+     -
+     - configuration clock, 250 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - async
+     - configuration reset, active low
+   * - ``tx0_data[31:0]``, ``tx0_valid``
+     - in
+     - core
+     - transmit stream 0, one complex sample when valid
+   * - ``tx1_data[31:0]``, ``tx1_valid``
+     - in
+     - core
+     - transmit stream 1
+   * - ``rxR_data[31:0]``, ``rxR_valid`` (R = 0 to 3)
+     - out
+     - core
+     - receive port R, the sum of links R and 4+R after gain and saturation
+   * - ``cfg_in_data[31:0]``, ``cfg_in_valid``, ``cfg_in_ready``
+     - in, in, out
+     - cfg
+     - configuration packets to the core, valid/ready
+   * - ``cfg_out_data[31:0]``, ``cfg_out_valid``, ``cfg_out_ready``
+     - out, out, in
+     - cfg
+     - status packets from the core, valid/ready
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, low in functional operation
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     -
+     - scan chains 0 to 15 on ``clk_core``, chain 16 on ``clk_cfg``
+
+A word moves on a valid/ready link in every ``clk_cfg`` cycle in which valid and ready are both
+high at the rising edge. ``cfg_out_valid`` never drops before its word is taken, except by a
+configuration reset.
+
+Partition ports
+---------------
+
+``fce_link`` is placed eight times as ``u_link0`` to ``u_link7``. Link ``4*t + r`` carries
+transmit stream ``t`` to receive port ``r``. Every input and output is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - port
+     - dir
+     - function
+   * - ``clk_core``
+     - in
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - synchronous reset, active low, driven by a register of the top
+   * - ``tx_data[31:0]``, ``tx_valid``
+     - in
+     - transmit sample of the slot, valid only in a cycle with ``tx_slot`` high
+   * - ``tx_slot``
+     - in
+     - high in the first cycle of every slot, once the slot phase is set
+   * - ``link_data[31:0]``, ``link_valid``
+     - out
+     - channel output for one slot, ``link_valid`` high for one cycle
+   * - ``cfg_wr_valid``
+     - in
+     - a 64-bit write for this link, one cycle
+   * - ``cfg_wr_addr[11:0]``, ``cfg_wr_data[63:0]``
+     - in
+     - word address and data of the write
+   * - ``stat_frame_cycles[15:0]``
+     - out
+     - cycles taken by the last completed shaper frame
+   * - ``stat_ready``
+     - out
+     - high once the memory sweep after reset has ended
+   * - ``stat_enabled``
+     - out
+     - the link's enable bit
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - eight scan chains
+
+Transmit streams and the slot
+-----------------------------
+
+The slot phase is taken once after each core reset, from the first cycle in which ``tx0_valid`` or
+``tx1_valid`` is high. That cycle starts slot 0, and every fifth cycle after it starts the next
+slot. A transmit valid in any other cycle is dropped and counted in the stream's drop counter
+(status word 1). A stream with its valid low at the start of a slot has no sample in that slot,
+and every link that it feeds writes a zero sample into its delay lines for that slot.
+
+Samples are ignored, and receive valids stay low, while ``clk_core`` is in reset and until the
+link's memory sweep has ended (``stat_ready``), which takes 260 cycles after the core reset is
+released.
+
+Latency
+-------
+
+A sample sampled on ``tx0_data`` at clock edge ``n`` reaches the receive ports at edge ``n + 24``:
+the receive registers take the result at that edge, so ``rxR_valid`` is seen high in the cycle
+after it. The figure is the same after every reset and for both streams, and it includes the tap
+at delay 0. A tap at delay ``d`` adds ``5*d`` cycles. Inside the partition, the path from the
+input register of ``tx_data`` to the output register of ``link_data`` takes 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cycles
+   * - transmit pin to ingress register
+     - 1
+   * - fan-out pipeline
+     - 2
+   * - last fan-out stage to partition input register
+     - 1
+   * - partition input register to link output register
+     - 14
+   * - return pipeline
+     - 2
+   * - sum, gain, saturation and receive register
+     - 4
+   * - total
+     - 24
+
+Configuration packets
+---------------------
+
+Packets arrive on ``cfg_in`` as 32-bit words. The first word of a packet is its header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - header field
+   * - [31:28]
+     - opcode: 1 write, 2 read status; any other value makes the word a packet of its own, which is discarded
+   * - [27:20]
+     - link mask of a write: bit ``i`` writes link ``i``; several bits write several links with the same word
+   * - [19]
+     - top select of a write: the write goes to the top's registers and the link mask is ignored
+   * - [18:15]
+     - read: link whose status is returned (0 to 7); write: zero
+   * - [14:12]
+     - zero
+   * - [11:0]
+     - write: word address
+
+A write packet is three words: the header, then bits [31:0] and then bits [63:32] of the 64-bit
+data word. Memory words are written whole. A read packet is the header alone, and is answered
+with one status packet on ``cfg_out``. A read that arrives while an earlier one is unanswered
+waits, so status packets never interleave.
+
+The configuration side assembles each write and passes it through an asynchronous FIFO of four
+entries to the core side, which applies it in order. The core side issues at most one write in
+any 8 cycles to the links, and every link commits a write within 4 cycles of receiving it, so a
+write is never lost inside a link. ``cfg_in_ready`` is low while the FIFO is full and while either
+domain is in reset.
+
+Status packet
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - [31:28]
+     - 3, the status opcode
+   * -
+     - [27]
+     - set when the snapshot could not be taken because ``clk_core`` was in reset; words 1 and 2 are then undefined
+   * -
+     - [26:23]
+     - reserved, zero in revision A0 (revision B0: sticky saturation flag of receive port 3 to 0)
+   * -
+     - [22:19]
+     - link number echoed from the read
+   * -
+     - [18:16]
+     - zero
+   * -
+     - [15:0]
+     - writes applied by the core since its last reset, modulo 65,536
+   * - 1
+     - [31:16]
+     - transmit valids of stream 0 dropped for being off the slot phase, saturating at 65,535
+   * -
+     - [15:0]
+     - the same for stream 1
+   * - 2
+     - [31:16]
+     - ``stat_frame_cycles`` of the selected link
+   * -
+     - [15:2]
+     - zero
+   * -
+     - [1]
+     - ``stat_enabled`` of the selected link
+   * -
+     - [0]
+     - ``stat_ready`` of the selected link
+
+The core fields are taken as one snapshot into a hold register by a request and acknowledge
+handshake, so the three words always come from the same core cycle.
+
+Link registers and memories
+---------------------------
+
+Registers are written with 64-bit words and use the low bits; the other bits are ignored. There is
+no read-back of registers or memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - address
+     - name
+     - reset
+     - function
+   * - 0x000
+     - ``LINK_CTRL``
+     - 0
+     - bit 0: enable. A rising enable starts the link's fading processes afresh (see *Link enable*)
+   * - 0x001
+     - ``NOISE_SEED``
+     - 0
+     - [63:0] seed of the noise source, loaded when the link is enabled; zero is replaced by 0x9E3779B97F4A7C15
+   * - 0x002
+     - ``UPDATE_LOG2``
+     - 5
+     - [3:0] ``u``, coefficient update interval ``U = 2**u`` slots; values below 5 act as 5 and above 12 as 12
+   * - 0x003
+     - ``SHAPER_SCALE``
+     - 0x00FF
+     - [7:0] forward stages that halve, [15:8] inverse stages that halve (bit ``s`` for stage ``s``)
+   * - 0x010 + k
+     - ``TAP_DELAY_k``
+     - 0
+     - [9:0] delay of tap ``k`` (0 to 7) in slots
+   * - 0x020 + k
+     - ``TAP_GAIN_k``
+     - 0
+     - [15:0] unsigned power gain of tap ``k``, ``G/32768``
+   * - 0x100 + w
+     - spectrum
+     -
+     - w = 0 to 63: bits [16i+15:16i] hold the real spectrum value ``H[4w + i]``, signed, ``H/32768``
+   * - 0x200 + w
+     - coefficients
+     -
+     - w = 0 to 127: bits [16i+15:16i] hold ``h[p][4q + i]`` with ``p = w >> 1`` and ``q = w & 1``, signed, ``h/32768``
+
+Writes to other addresses are discarded. The spectrum and coefficient memories are not reset and
+hold their last contents (or the power-up state) across resets.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - address
+     - name
+     - reset
+     - function
+   * - 0x000 + r
+     - ``RX_GAIN_r``
+     - 0x100
+     - [11:0] unsigned gain of receive port ``r`` (0 to 3), ``gain/256``
+
+When a write takes effect
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - write
+     - takes effect
+   * - ``LINK_CTRL``
+     - at the next slot that starts in the link
+   * - ``NOISE_SEED``
+     - at the next rising enable
+   * - ``UPDATE_LOG2``
+     - at the next interval boundary; each interval keeps the ``u`` it started with
+   * - ``SHAPER_SCALE``
+     - at the next frame that starts; a frame in progress keeps its values
+   * - ``TAP_DELAY_k``
+     - at the next slot that starts in the link
+   * - ``TAP_GAIN_k``
+     - at the next interval boundary (the gain is taken at the start of the interval in which an update is computed)
+   * - spectrum word
+     - at the next frame that starts; a frame in progress may use the old or the new word (order free)
+   * - coefficient word
+     - at the next interval boundary; an update computed in the interval in which the write arrives may use the old or the new word (order free)
+   * - ``RX_GAIN_r``
+     - at the next sample that enters the summer of port ``r``
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - delay-line write and a tap read at delay 0
+     - the read returns the sample of the current slot, from the input register
+   * - delay-line write and a tap read at delay 1
+     - the read returns the sample of the previous slot, from the pending register
+   * - two taps at the same delay
+     - both read the same sample
+   * - configuration write and the memory's own reader
+     - the write is held for at most 4 cycles and committed in a cycle that the reader leaves free; reads never stall
+   * - writes to the same address
+     - applied in the order of their packets
+   * - a write with several link mask bits
+     - applied to each link in the same cycle
+   * - FIFO full
+     - ``cfg_in_ready`` is low; nothing is dropped
+   * - FIFO empty
+     - no write is issued
+   * - status read and a core reset
+     - the read is answered with one status packet, with bit 27 set if the snapshot fell in the core reset
+   * - status read and a configuration reset
+     - the read is abandoned and ``cfg_out_valid`` falls
+
+Resets
+------
+
+Both reset pins assert asynchronously and are released through a synchronizer of two flip-flops in
+their own domain. A pulse must be at least 1 ns wide. A reset of either domain also resets both
+sides of every crossing at once (the FIFO pointers, the request and acknowledge flags), and each
+side leaves reset through its own synchronizer, so the pointers always restart together.
+
+A core reset (``rst_core_n`` alone):
+
+- resets the core side of the top, the links' registers and their pipelines, the slot phase, the
+  drop counters and the applied-write counter;
+- empties the FIFO and discards a write packet that is partly received, including the word
+  accepted in the cycle in which the reset asserts; the configuration side then expects a header;
+- keeps the configuration side's pending read, which is answered with bit 27 set;
+- leaves the spectrum and coefficient memories as they are; the links sweep their overlap
+  history and delay lines to zero in the 260 cycles after the release, and come out of reset
+  disabled.
+
+A configuration reset (``rst_cfg_n`` alone):
+
+- resets the packet decoder, the FIFO and the status handshake, and drops ``cfg_out_valid``;
+- leaves the core's registers, the links and the channel output running as they were. Writes
+  still in the FIFO are lost.
+
+``cfg_in_ready`` is low while either domain is in reset, and the first word accepted after the
+release is taken as a header. No port accepts a transfer while the logic behind it is in reset.
+
+Link enable
+-----------
+
+A link is disabled after reset and its output valid stays low. Setting ``LINK_CTRL`` bit 0 loads
+the noise seed, clears the taps' windows and coefficients, and starts frame generation with
+frame 0 of taps 0 to 7 in order. The first coefficient interval starts at the first slot whose
+index is a multiple of 1,024 and at least 1,024 slots after the slot in which the enable took
+effect. Slot indices count ``tx_slot`` strobes from 0 after the core reset. Clearing the bit stops
+the fading processes and drops ``link_valid`` from the next slot on.
