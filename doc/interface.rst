@@ -137,10 +137,10 @@ released.
 Latency
 -------
 
-A sample sampled on ``tx0_data`` at clock edge ``n`` reaches the receive ports at edge ``n + 24``:
-the receive registers take the result at that edge, so ``rxR_valid`` is seen high in the cycle
-after it. The figure is the same after every reset and for both streams, and it includes the tap
-at delay 0. A tap at delay ``d`` adds ``5*d`` cycles. Inside the partition, the path from the
+A transmit sample whose valid is high in cycle ``c`` is taken by the ingress register at the end
+of that cycle, and its result is on the receive port, with ``rxR_valid`` high, in cycle ``c + 24``.
+The figure is the same after every reset and for both streams, and it includes the tap at delay 0.
+A tap at delay ``d`` adds ``5*d`` cycles. Inside the partition, the path from the
 input register of ``tx_data`` to the output register of ``link_data`` takes 14 cycles.
 
 .. list-table::
@@ -368,7 +368,8 @@ Requests that meet
    * - FIFO empty
      - no write is issued
    * - status read and a core reset
-     - the read is answered with one status packet, with bit 27 set if the snapshot fell in the core reset
+     - the read whose request is outstanding when the reset asserts is answered with one status packet
+       with bit 27 set; a read queued behind it is answered after the reset with a fresh snapshot
    * - status read and a configuration reset
      - the read is abandoned and ``cfg_out_valid`` falls
 

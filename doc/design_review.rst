@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only the
+requirements and the plan. Each finding below came with a failing case. The table keeps the case,
+its severity, the change to the plan, and the test or run that covers it, with its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - R1
+     - The write bus was broadcast with no link select, so a seed written to link 0 reached every link
+       and all eight links faded identically.
+     - high
+     - A separate ``cfg_wr_valid`` for each link, selected by the packet's link mask.
+     - bench run ``workload`` (links 0, 1 and 4 with their own seeds, delays and gains, against the model)
+   * - R2
+     - The slot phase came from reset release, so with tx1 two cycles behind tx0 a port added sample
+       n-1 of one stream to sample n of the other, and the latency moved by up to 4 cycles between resets.
+     - medium
+     - One slot phase for the core, from the first transmit valid after core reset, carried as
+       ``tx_slot``; off-phase valids are dropped and counted.
+     - bench run ``slot_phase`` (0 to 4 cycles from release to the first valid, off-phase valids,
+       impulses on both streams)
+   * - R3
+     - A 32-bit write into a 64-bit memory word without a write mask destroyed the neighbouring
+       coefficients, and a write meeting a read had no rule.
+     - medium
+     - Words are written whole from two packet words; one pending write per memory, committed in a free
+       cycle; writes spaced by 8 cycles; effect points stated in the interface.
+     - bench run ``coeff_rewrite`` (single words rewritten under full-rate traffic at U = 32, against the model)
+   * - R4
+     - The latency table missed the hop into the partition input register and summed to 23.
+     - low
+     - Recounted to 24, stated as one exact figure.
+     - ``FIGURE latency_cycles`` of bench run ``workload`` against the goal of 26 and the stated 24
+   * - R5
+     - Revision B0 gated the lane clock with the slot valid, so samples in flight froze after a burst;
+       a free-running pending register lost a sample in the sequence a, gap, b, c.
+     - high
+     - A0 keeps each lane's stage valid flags and separate load enables as registered signals; B0
+       holds the write side on a gap and gates the clock only when no stage holds a valid sample.
+     - B0 patch bench (bursts ending on even and odd samples, odd gaps, delays 0, 1, 2 and 1,023);
+       not written yet, the B0 patch comes after the first full pass
+   * - R6
+     - SRAMs are never reset, so the first frame and reads at delay 1,023 returned power-up data for
+       5,115 cycles and gate-level runs could not be checked.
+     - high
+     - A sweep of 260 cycles zeroes history and delay lines after core reset, taps output zero until
+       their first block, links start disabled.
+     - bench run ``sweep_start``; signoff ``gatesim`` from random and all-ones starts
+   * - R7
+     - Each domain saw the other's reset only after a synchronizer, so ``cfg_in_ready`` stayed high
+       into a core reset and a short reset cleared one FIFO pointer but not the other.
+     - medium
+     - Both sides of each crossing reset at once by asynchronous assertion, released by their own
+       synchronizers; minimum pulse width stated; the word taken in the asserting cycle is discarded.
+     - bench runs ``core_reset`` and ``cfg_reset`` (pulses of 1, 3 and 20 cycles during a write burst)
+   * - R8
+     - A core reset during a status read tore the snapshot, dropped ``cfg_out_valid`` or left the read
+       unanswered.
+     - medium
+     - The hold register has no reset; ``cfg_out_valid`` holds until taken; a read pending at a core
+       reset is answered with bit 27 set.
+     - bench run ``status_reset``
+   * - R9
+     - Writing U inside an interval made the ramp overshoot by up to 128 steps or run past its end.
+     - medium
+     - U takes effect at the next interval boundary.
+     - bench run ``update_change``, against the model
+   * - R10
+     - Sizing the outline from synthesized area at 53% gave 58 to 62% after routing.
+     - medium
+     - Utilization is measured on the routed database; the outline is fixed at RTL freeze from the
+       routed first pass.
+     - project script on the routed database of each partition; with the first full pass
+   * - R11
+     - The configuration channel had only ``clk_cfg`` spares, but change 2 needs ``clk_core`` flops
+       there; the nearest was 149 um away.
+     - medium
+     - Spare flops on the clock of the logic around them; both clocks in the configuration channel.
+     - project script on the placed top (distance from each register to a spare flop of its clock);
+       with the first full pass
+   * - R12
+     - 3% of the top's cell area barely paid for the planned clusters, and ASAP7 has no MUX2.
+     - medium-low
+     - Cluster pitch from the distance rule, mixes from the change gate lists, AO22 in place of MUX2.
+     - project script on spare area, coverage and masters; with the first full pass

@@ -1,0 +1,109 @@
+module top_ingress (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [31:0] tx0_data,
+  input  wire        tx0_valid,
+  input  wire [31:0] tx1_data,
+  input  wire        tx1_valid,
+  output reg  [31:0] stream0_data,
+  output reg         stream0_valid,
+  output reg  [31:0] stream1_data,
+  output reg         stream1_valid,
+  output reg         slot,
+  output reg  [15:0] drop0_count,
+  output reg  [15:0] drop1_count
+);
+
+  reg  [31:0] edge0_data;
+  reg         edge0_valid;
+  reg  [31:0] edge1_data;
+  reg         edge1_valid;
+  reg         phase_set;
+  reg  [2:0]  slot_count;
+  reg  [31:0] fan0_data;
+  reg         fan0_valid;
+  reg  [31:0] fan1_data;
+  reg         fan1_valid;
+  reg         fan_slot;
+  wire        slot_start;
+  wire        drop0;
+  wire        drop1;
+
+  // west edge registers
+  always @(posedge clk) begin
+    edge0_data <= tx0_data;
+    edge1_data <= tx1_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edge0_valid <= 1'b0;
+      edge1_valid <= 1'b0;
+    end else begin
+      edge0_valid <= tx0_valid;
+      edge1_valid <= tx1_valid;
+    end
+  end
+
+  // slot phase
+  assign slot_start = phase_set ? (slot_count == 3'd0) : (edge0_valid | edge1_valid);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase_set <= 1'b0;
+      slot_count <= 3'd0;
+    end else begin
+      if (slot_start)
+        phase_set <= 1'b1;
+      if (slot_start)
+        slot_count <= 3'd1;
+      else if (slot_count == 3'd4)
+        slot_count <= 3'd0;
+      else if (slot_count != 3'd0)
+        slot_count <= slot_count + 3'd1;
+    end
+  end
+
+  // off-phase valids
+  assign drop0 = edge0_valid & ~slot_start;
+  assign drop1 = edge1_valid & ~slot_start;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drop0_count <= 16'd0;
+      drop1_count <= 16'd0;
+    end else begin
+      if (drop0 && drop0_count != 16'hffff)
+        drop0_count <= drop0_count + 16'd1;
+      if (drop1 && drop1_count != 16'hffff)
+        drop1_count <= drop1_count + 16'd1;
+    end
+  end
+
+  // fan-out stages
+  always @(posedge clk) begin
+    fan0_data <= edge0_data;
+    fan1_data <= edge1_data;
+    stream0_data <= fan0_data;
+    stream1_data <= fan1_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fan0_valid <= 1'b0;
+      fan1_valid <= 1'b0;
+      fan_slot <= 1'b0;
+      stream0_valid <= 1'b0;
+      stream1_valid <= 1'b0;
+      slot <= 1'b0;
+    end else begin
+      fan0_valid <= edge0_valid & slot_start;
+      fan1_valid <= edge1_valid & slot_start;
+      fan_slot <= slot_start;
+      stream0_valid <= fan0_valid;
+      stream1_valid <= fan1_valid;
+      slot <= fan_slot;
+    end
+  end
+
+endmodule

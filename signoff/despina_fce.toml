@@ -1,0 +1,42 @@
+include = "signoff/despina_fce.limits.toml"
+design = "designs/despina_fce.json"
+patience = 4
+
+[files]
+synth = "build/despina_fce/synth.v"
+odb = "build/despina_fce/final.odb"
+gds = "build/despina_fce/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/despina_fce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/despina_fce.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fce_link"
+lef = "build/fce_link/fce_link.lef"
+gds = "build/fce_link/final.gds"
+lib = { slow = "build/fce_link/fce_link_slow.lib", fast = "build/fce_link/fce_link_fast.lib", typical = "build/fce_link/fce_link_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through reset_sync in every domain that it resets"

@@ -1,0 +1,29 @@
+include = "signoff/fce_link.limits.toml"
+design = "designs/fce_link.json"
+
+[files]
+synth = "build/fce_link/synth.v"
+odb = "build/fce_link/final.odb"
+gds = "build/fce_link/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fce_link.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fce_link.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
