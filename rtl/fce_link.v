@@ -80,7 +80,7 @@ module fce_link #(
 
   // slot sample, zero without a valid or before the sweep has ended
   reg        slot_start;
-  reg        slot_valid;
+  (* keep *) reg slot_valid;
   reg [31:0] slot_data;
 
   always @(posedge clk) begin

@@ -21,10 +21,12 @@ module link_lane (
 );
 
   // write side controls, one register per function
-  reg        pointer_advance;
-  reg        pending_load;
-  reg        parity_load;
-  reg        write_enable;
+  // Revision B0 gates each of these nets with the slot's valid flag, so each is kept as a register
+  // of its own even where two hold the same value.
+  (* keep *) reg pointer_advance;
+  (* keep *) reg pending_load;
+  (* keep *) reg parity_load;
+  (* keep *) reg write_enable;
   reg        parity;
   reg [8:0]  write_pointer;
 
@@ -106,7 +108,7 @@ module link_lane (
   // stage a: delay-line address
   reg        read_enable;
   reg [8:0]  memory_address;
-  reg        valid_a;
+  (* keep *) reg valid_a;
   reg        first_a;
   reg        last_a;
   reg        bypass_a;
@@ -163,11 +165,11 @@ module link_lane (
   );
 
   // lane clock
-  reg  valid_b;
-  reg  valid_c;
-  reg  valid_d;
-  reg  valid_e;
-  reg  gate_enable;
+  (* keep *) reg valid_b;
+  (* keep *) reg valid_c;
+  (* keep *) reg valid_d;
+  (* keep *) reg valid_e;
+  (* keep *) reg gate_enable;
   wire lane_clk;
 
   always @(posedge clk) begin

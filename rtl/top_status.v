@@ -31,7 +31,8 @@ module top_status (
   reg         request;
   wire        acknowledge_cfg;
   wire        start;
-  wire        answer;
+  // B0 loads its saturation flags into word 0 on this net, so it must keep its name
+  (* keep *) wire answer;
   wire        in_reset;
   wire [31:0] first_word;
   wire [31:0] second_word;
