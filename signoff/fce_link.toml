@@ -27,3 +27,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
+
+# partition port budgets, derived in the specification from the top's floorplan
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
