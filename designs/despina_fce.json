@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=status_reset",
-      "+test=packets"
+      "+test=packets",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,10 +193,14 @@ SCALES = {link: 0x000F if link < 4 else 0x0107 for link in range(8)}
 
 
 def setup(case, delays, gains, rx_gains, enable_links=0xFF, seeds=SEEDS, scales=SCALES, after_enable=None,
-          enable_value=1, rx_links=0):
+          enable_value=1, rx_links=0, spectra=None):
     """spectrum, seeds, scales and everything that update 0 of tap 0 reads before the enable, the rest after"""
     for word, value in enumerate(SPECTRUM_WORDS):
-        case.queue(SPECTRUM + word, value)
+        if spectra:
+            case.queue_per_link(SPECTRUM + word, {link: spectra.get(link, SPECTRUM_WORDS)[word] for link in range(8)},
+                                reset=None)
+        else:
+            case.queue(SPECTRUM + word, value)
     case.queue_per_link(NOISE_SEED, seeds)
     case.queue_per_link(SHAPER_SCALE, scales, reset=0x00FF)
     case.queue(COEFFICIENTS + 0, COEFFICIENT_WORDS[0])
@@ -392,8 +396,62 @@ def sweep_start(folder):
     return case.save(folder, slots, 4 * (WRITE_WINDOW + 2) + 2 * (SWEEP_END[1] - SWEEP_END[0] + 1))
 
 
+# Corner spectrum
+#
+# Bins 0 to 127 cycle through full-scale, alternating-bit and power-of-two values, so that every Booth
+# digit of the butterfly's multiplier takes each sign and magnitude.  Bins 128 to 255 hold 0x4001
+# (2**14 + 1).  A forward transform that never halves saturates many points at 32,767, and
+# 32,767 * 0x4001 + 2**14 lies one below a multiple of 2**15, so a product that is off by one in its
+# lowest bit rounds to a different value.
+CORNER_VALUES = (32767, -32768, 21845, -21846, 16384, -16384, 1, -1, 2, -2, 8192, 256, 4096, -4097, 0, 16385)
+
+
+def corner_spectrum():
+    return [CORNER_VALUES[k % len(CORNER_VALUES)] for k in range(128)] + [16385] * 128
+
+
+def corners(folder):
+    case = Case("corners", "saturating transforms and corner spectrum values on link 0, link 0 switched off "
+                           "during its first frames, a tap delay rewritten while tap 7 is active, filter terms 0 to 3")
+    delays = {0: [0, 5, 1, 2, 300, 1023, 9, 777],
+              1: [1, 0, 2, 3, 4, 5, 6, 7],
+              2: [2, 1, 0, 3, 64, 128, 256, 512],
+              3: [0, 1, 2, 3, 1000, 1001, 1002, 1003],
+              4: [3, 2, 1, 0, 40, 30, 20, 10],
+              5: [0, 2, 4, 6, 8, 10, 12, 14],
+              6: [1023, 1022, 0, 1, 2, 3, 4, 5],
+              7: [7, 6, 5, 4, 3, 2, 1, 0]}
+    gains = tap_gains(0x99, 8)
+    gains[0] = [65535] * 8
+    gains[4] = [Draw(0x44).between(2000, 8000) for _ in range(8)]
+    seeds = dict(SEEDS)
+    seeds[0] = 1
+    seeds[6] = 0xFFFFFFFFFFFFFFFF
+    scales = dict(SCALES)
+    scales[0] = 0x0F00
+    spectra = {0: spectrum_words(corner_spectrum())}
+    first = setup(case, delays, gains, {}, seeds=seeds, scales=scales, spectra=spectra)
+
+    # link 0 goes off while it makes frame 0 of tap 0 and on again, early enough to keep interval 0
+    enabled = max(packet["slot"] for packet in case.packets if packet["address"] == "0x000")
+    case.write(enabled + 150, LINK_CTRL, 0, 0x01)
+    case.write(enabled + 262, LINK_CTRL, 1, 0x01)
+    interval = interval_zero(enabled + 263)
+    assert interval == first == interval_zero(enabled + 263 + WRITE_WINDOW)
+
+    # tap 7 of link 0 works from interval 112 on; a later write to another delay of that link leaves
+    # tap 7 alone
+    case.write(interval + 32 * 118 + 6, TAP_DELAY + 3, 40, 0x01)
+
+    # tap 0 takes fading sample 3 into its window at update 192, the first that uses filter term 3
+    slots = interval + 32 * 208
+    case.stream(0xC02E0, [[0, slots]], 41)
+    case.stream(0xC02E1, [[0, slots]], 43)
+    return case.save(folder, slots, 5 * (WRITE_WINDOW + 2))
+
+
 RUNS = {"workload": workload, "gaps": gaps, "coeff_rewrite": coeff_rewrite, "update_change": update_change,
-        "sweep_start": sweep_start}
+        "sweep_start": sweep_start, "corners": corners}
 
 
 def main():

@@ -208,12 +208,14 @@ module despina_fce_tb;
   bit en_value [8];
   realtime en_from [8];
   realtime en_until [8];
+  bit link_started [8];
 
   function automatic void clear_enables();
     for (int link = 0; link < 8; link++) begin
       en_value[link] = 1'b0;
       en_from[link] = 0.0;
       en_until[link] = 0.0;
+      link_started[link] = 1'b0;
     end
   endfunction
 
@@ -659,6 +661,7 @@ module despina_fce_tb;
   int read_drop_high [MAX_READS][2];
   int read_enabled [MAX_READS];
   int read_ready [MAX_READS];
+  bit read_no_frame [MAX_READS];
   logic [31:0] read_words [MAX_READS][3];
   int pending_reads [$];
   logic [31:0] packet_words [3];
@@ -776,6 +779,7 @@ module despina_fce_tb;
     read_drop_low[id][1] = stream_drops(1, drop_limit);
     read_enabled[id] = enable_now(link);
     read_ready[id] = sweep_state(core_run);
+    read_no_frame[id] = !link_started[link];
     pending_reads.push_back(id);
   endfunction
 
@@ -790,6 +794,8 @@ module despina_fce_tb;
       read_enabled[id] = UNKNOWN;
     if (sweep_state(core_run) != read_ready[id])
       read_ready[id] = UNKNOWN;
+    if (link_started[read_link[id]])
+      read_no_frame[id] = 1'b0;
   endfunction
 
   int frame_cycles [8];
@@ -839,6 +845,12 @@ module despina_fce_tb;
       miss($sformatf("%s: enabled %0d, expected %0d", where, w2[1], read_enabled[id]));
     if (read_ready[id] != UNKNOWN && int'(w2[0]) != read_ready[id])
       miss($sformatf("%s: ready %0d, expected %0d", where, w2[0], read_ready[id]));
+
+    // no frame can have completed in a link that has not been enabled since the core reset
+    if (read_no_frame[id] && w2[31:16] != 16'd0)
+      miss($sformatf("%s: frame cycles %0d before the link was enabled", where, w2[31:16]));
+    if (w2[31:16] != 16'd0 && (w2[31:16] < 16'd2048 || w2[31:16] > 16'd2400))
+      miss($sformatf("%s: frame cycles %0d, expected 2,048 to 2,400", where, w2[31:16]));
     frame_cycles[read_link[id]] = int'(w2[31:16]);
   endfunction
 
@@ -926,6 +938,8 @@ module despina_fce_tb;
           en_value[link] = data[0];
           en_from[link] = start;
           en_until[link] = $realtime + SETTLE_CYCLES * core_period;
+          if (data[0])
+            link_started[link] = 1'b1;
         end
       end
     end
@@ -1365,6 +1379,8 @@ module despina_fce_tb;
     real widths [4];
     int id;
     longint start;
+    logic [15:0] applied;
+    bit complete;
     arm_watchdog(200000.0);
     widths[0] = 1.0;
     widths[1] = cfg_period;
@@ -1417,6 +1433,24 @@ module despina_fce_tb;
     if (read_done[id])
       miss("a status packet cut by a configuration reset was completed");
     off_permille = 0;
+
+    // The reset comes before the second clk_core edge after the push, so the write pointer cannot yet
+    // have passed the two-flop synchronizer and the write is still in the FIFO, where it must be lost.
+    settle();
+    read_status(0, id);
+    applied = read_words[id][0][15:0];
+    send_write(write_header(1'b1, 8'h00, 12'h000), 64'h100, 1'b0, complete);
+    @(posedge clk_core);
+    #(0.4 * core_period);
+    pulse_cfg_reset(3 * cfg_period);
+    repeat (200) @(posedge clk_cfg);
+    read_status(0, id);
+    if (!complete)
+      miss("the write ahead of the configuration reset was not taken");
+    else if (read_done[id] && !read_words[id][0][27] && read_words[id][0][15:0] != applied)
+      miss($sformatf("%0d writes applied, expected %0d: a write still in the FIFO at a configuration reset was applied",
+                     read_words[id][0][15:0], applied));
+
     #(DROP_SETTLE_CYCLES * core_period);
     check_links();
   endtask
@@ -1577,6 +1611,7 @@ module despina_fce_tb;
       "coeff_rewrite": run_vectors("coeff_rewrite", 3, 1'b0, 1'b0);
       "update_change": run_vectors("update_change", 4, 1'b0, 1'b0);
       "sweep_start": run_vectors("sweep_start", 0, 1'b0, 1'b0);
+      "corners": run_vectors("corners", 2, 1'b0, 1'b0);
       "slot_phase": run_slot_phase();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();

@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match *u_lane0.u_delay0.* [$inst getName]] && [[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIRM
   }
 }
 place_pin -pin_name clk_core -layer M3 -location {20.009 0} -pin_size {0.018 0.216} -force_to_die_boundary
