@@ -16,17 +16,21 @@ module top_summer (
   reg  signed [16:0] sum_i;
   reg  signed [16:0] sum_q;
   reg                sum_valid;
-  wire signed [6:0]  gain_low;
-  wire signed [6:0]  gain_high;
-  reg  signed [23:0] low_i;
-  reg  signed [23:0] high_i;
-  reg  signed [23:0] low_q;
-  reg  signed [23:0] high_q;
+  wire [347:0]       rows_i;
+  wire [347:0]       rows_q;
+  wire [28:0]        partial_sum_i;
+  wire [28:0]        partial_carry_i;
+  wire [28:0]        partial_sum_q;
+  wire [28:0]        partial_carry_q;
+  reg  [28:0]        product_sum_i;
+  reg  [28:0]        product_carry_i;
+  reg  [28:0]        product_sum_q;
+  reg  [28:0]        product_carry_q;
   reg                product_valid;
-  wire signed [29:0] rounded_i;
-  wire signed [29:0] rounded_q;
-  reg  signed [21:0] shifted_i;
-  reg  signed [21:0] shifted_q;
+  wire [28:0]        rounded_i;
+  wire [28:0]        rounded_q;
+  reg  signed [20:0] shifted_i;
+  reg  signed [20:0] shifted_q;
   reg                scaled_valid;
   wire               clip_i;
   wire               clip_q;
@@ -45,31 +49,58 @@ module top_summer (
     sum_q <= $signed({first_term[15], first_term[15:0]}) + $signed({second_term[15], second_term[15:0]});
   end
 
-  // gain product in two halves
-  assign gain_low = $signed({1'b0, gain[5:0]});
-  assign gain_high = $signed({1'b0, gain[11:6]});
+  // gain product, one row per gain bit, reduced to carry-save form
+  // The rows are sign-extended to the 29 bits of the product, so the sum modulo 2**29 is exact.
+  genvar j;
+  generate
+    for (j = 0; j < 12; j = j + 1) begin : g_row
+      wire [28:0] extended_i = {{12{sum_i[16]}}, sum_i};
+      wire [28:0] extended_q = {{12{sum_q[16]}}, sum_q};
+
+      assign rows_i[j*29 +: 29] = gain[j] ? (extended_i << j) : 29'd0;
+      assign rows_q[j*29 +: 29] = gain[j] ? (extended_q << j) : 29'd0;
+    end
+  endgenerate
+
+  link_carry_save #(
+    .ROWS  (12),
+    .WIDTH (29)
+  ) u_tree_i (
+    .rows  (rows_i),
+    .sum   (partial_sum_i),
+    .carry (partial_carry_i)
+  );
+
+  link_carry_save #(
+    .ROWS  (12),
+    .WIDTH (29)
+  ) u_tree_q (
+    .rows  (rows_q),
+    .sum   (partial_sum_q),
+    .carry (partial_carry_q)
+  );
 
   always @(posedge clk) begin
-    low_i <= sum_i * gain_low;
-    high_i <= sum_i * gain_high;
-    low_q <= sum_q * gain_low;
-    high_q <= sum_q * gain_high;
+    product_sum_i <= partial_sum_i;
+    product_carry_i <= partial_carry_i;
+    product_sum_q <= partial_sum_q;
+    product_carry_q <= partial_carry_q;
   end
 
-  // combine and round
-  assign rounded_i = {{6{low_i[23]}}, low_i} + {high_i, 6'd0} + 30'sd128;
-  assign rounded_q = {{6{low_q[23]}}, low_q} + {high_q, 6'd0} + 30'sd128;
+  // final add and round
+  assign rounded_i = product_sum_i + product_carry_i + 29'd128;
+  assign rounded_q = product_sum_q + product_carry_q + 29'd128;
 
   always @(posedge clk) begin
-    shifted_i <= rounded_i[29:8];
-    shifted_q <= rounded_q[29:8];
+    shifted_i <= rounded_i[28:8];
+    shifted_q <= rounded_q[28:8];
   end
 
   // saturate at the port
-  assign clip_i = (shifted_i[21:15] != {7{shifted_i[15]}});
-  assign clip_q = (shifted_q[21:15] != {7{shifted_q[15]}});
-  assign result_i = clip_i ? {shifted_i[21], {15{~shifted_i[21]}}} : shifted_i[15:0];
-  assign result_q = clip_q ? {shifted_q[21], {15{~shifted_q[21]}}} : shifted_q[15:0];
+  assign clip_i = (shifted_i[20:15] != {6{shifted_i[15]}});
+  assign clip_q = (shifted_q[20:15] != {6{shifted_q[15]}});
+  assign result_i = clip_i ? {shifted_i[20], {15{~shifted_i[20]}}} : shifted_i[15:0];
+  assign result_q = clip_q ? {shifted_q[20], {15{~shifted_q[20]}}} : shifted_q[15:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
