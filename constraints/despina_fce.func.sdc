@@ -1,0 +1,12 @@
+# clocks
+set core_period 813.8
+set cfg_period 4000
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+source constraints/margins.sdc
+
+# scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/despina_fce.ports.sdc
+source constraints/despina_fce.crossings.sdc

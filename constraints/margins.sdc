@@ -1,0 +1,9 @@
+# uncertainty
+set_clock_uncertainty -setup 24 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,110 @@
+source flow/common.tcl
+load_stage spares
+
+# congestion is estimated on the level's own routing layers
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+global_placement -density $place_density -timing_driven -routability_driven
+global_connect
+
+# scan chains, stitched by location
+# Each clock's flops are cut into as many vertical stripes as it has chains, with an equal share each. A chain climbs
+# the west half of its stripe and comes back down the east half. At the top, a clk_core chain then passes through
+# four chains of the partition whose pins lie nearest its stripe.
+set block [ord::get_db_block]
+
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return ""
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {iterm name} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} continue
+  dict lappend flops [clock_root [$inst findITerm CLK]] [list $inst {*}[centre [$inst getBBox]]]
+}
+
+# partition chains in groups of four, west to east
+set groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fce_link"} continue
+  set x [lindex [centre [$inst getBBox]] 0]
+  lappend groups [list $x $inst {0 1 2 3}] [list $x $inst {4 5 6 7}]
+}
+set groups [lsort -real -index 0 $groups]
+
+dict for {domain chains} $scan_domains {
+  set members [lsort -integer -index 1 [dict get $flops $domain]]
+  set total [llength $members]
+  set count [llength $chains]
+  set index 0
+  foreach chain $chains {
+    set stripe [lrange $members [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+
+    set order [concat $up $down]
+    if {[llength $order] > 1 && [odb::dbBoolProperty_find [lindex $order end 0] synchronizer_first] ne "NULL"} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    set previous [output_net [$block findBTerm "scan_in\[$chain\]"] "scan_in\[$chain\]"]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+    set passed {}
+    if {$domain eq "clk_core" && [llength $groups] == $count} {
+      lassign [lindex $groups $index] x partition numbers
+      foreach number $numbers {
+        set input [$partition findITerm "scan_in\[$number\]"]
+        $input disconnect
+        $input connect $previous
+        set previous [output_net [$partition findITerm "scan_out\[$number\]"] "[$partition getName]_scan_out_$number"]
+      }
+      set passed " and [$partition getName] chains $numbers"
+    }
+
+    # the chain's end takes over the scan output from its tie cell
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$bterm getNet]
+    if {$tied ne "NULL"} {
+      $bterm disconnect
+      if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+        odb::dbNet_destroy $tied
+      }
+    }
+    $bterm connect $previous
+    puts "scan chain $chain on $domain: [llength $stripe] flops$passed"
+    incr index
+  }
+}
+
+save_stage
