@@ -8,7 +8,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_splash -no_init -threads 8
 PLACE_STAGES := floorplan tapcell pdn scan spares place repair detail
 
-.PHONY: all fce_link despina_fce ci-place check-floorplan check-floorplan-cases
+.PHONY: all fce_link despina_fce ci ci-place check-floorplan check-floorplan-cases
 
 all: despina_fce
 
@@ -73,3 +73,7 @@ check-floorplan-cases: fce_link-place
 	  > $(BUILD)/fce_link/floorplan_mirrored_macro.txt
 	grep "MISS macro u_lane0.u_delay0.u_macro at .* R0, the floorplan has .* MY" $(BUILD)/fce_link/floorplan_mirrored_macro.txt
 	grep "MISS port clk_core at .* is off its edge" $(BUILD)/fce_link/floorplan_mirrored_macro.txt
+
+# the checks that run on every landing
+ci:
+	scripts/ci.sh

@@ -40,6 +40,10 @@ foreach module $synth_blackboxes {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# registers that a metal-only change rewires keep flops of their own, even where two hold the same value
+yosys proc
+setattr -set keep 1 a:keep w:* %i {%ci1:+$dff[Q]} c:* %i
+
 # generic synthesis without the kit's adder map
 synth -top $level -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove

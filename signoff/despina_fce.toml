@@ -2,6 +2,9 @@ include = "signoff/despina_fce.limits.toml"
 design = "designs/despina_fce.json"
 patience = 4
 
+[vars]
+views = "build/fce_link"
+
 [files]
 synth = "build/despina_fce/synth.v"
 odb = "build/despina_fce/final.odb"
@@ -25,9 +28,9 @@ model = ["sim/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fce_link"
-lef = "build/fce_link/fce_link.lef"
+lef = "$views/fce_link.lef"
 gds = "build/fce_link/final.gds"
-lib = { slow = "build/fce_link/fce_link_slow.lib", fast = "build/fce_link/fce_link_fast.lib", typical = "build/fce_link/fce_link_typical.lib" }
+lib = { slow = "$views/fce_link_slow.lib", fast = "$views/fce_link_fast.lib", typical = "$views/fce_link_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -40,3 +43,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through reset_sync in every domain that it resets"
+
+# scan, clock and reset pins in the functional mode, and every port in the shift mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 3]
+output_pct = [0, 3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
