@@ -8,7 +8,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_splash -no_init -threads 8
 PLACE_STAGES := floorplan tapcell pdn scan spares place repair detail
 
-.PHONY: all fce_link despina_fce ci ci-place check-floorplan check-floorplan-cases
+.PHONY: all fce_link despina_fce ci ci-place pictures check-floorplan check-floorplan-cases
 
 all: despina_fce
 
@@ -77,3 +77,10 @@ check-floorplan-cases: fce_link-place
 # the checks that run on every landing
 ci:
 	scripts/ci.sh
+
+# small pictures of the placed levels for runs/ and the README
+pictures:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/fce_link/detail.odb RESOLUTION=0.4 PICTURE=$(CURDIR)/runs/fce_link_placed.png \
+	  openroad -no_splash -gui -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/detail.odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_placed.png \
+	  openroad -no_splash -gui -exit flow/picture.tcl

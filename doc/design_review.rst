@@ -19,7 +19,8 @@ its severity, the change to the plan, and the test or run that covers it, with i
        and all eight links faded identically.
      - high
      - A separate ``cfg_wr_valid`` for each link, selected by the packet's link mask.
-     - bench run ``workload`` (links 0, 1 and 4 with their own seeds, delays and gains, against the model)
+     - bench run ``workload`` (links 0, 1 and 4 with their own seeds, delays and gains, against the
+       model); passes
    * - R2
      - The slot phase came from reset release, so with tx1 two cycles behind tx0 a port added sample
        n-1 of one stream to sample n of the other, and the latency moved by up to 4 cycles between resets.
@@ -27,19 +28,20 @@ its severity, the change to the plan, and the test or run that covers it, with i
      - One slot phase for the core, from the first transmit valid after core reset, carried as
        ``tx_slot``; off-phase valids are dropped and counted.
      - bench run ``slot_phase`` (0 to 4 cycles from release to the first valid, off-phase valids,
-       impulses on both streams)
+       impulses on both streams); passes
    * - R3
      - A 32-bit write into a 64-bit memory word without a write mask destroyed the neighbouring
        coefficients, and a write meeting a read had no rule.
      - medium
      - Words are written whole from two packet words; one pending write per memory, committed in a free
        cycle; writes spaced by 8 cycles; effect points stated in the interface.
-     - bench run ``coeff_rewrite`` (single words rewritten under full-rate traffic at U = 32, against the model)
+     - bench run ``coeff_rewrite`` (single words rewritten under full-rate traffic at U = 32, against
+       the model); passes
    * - R4
      - The latency table missed the hop into the partition input register and summed to 23.
      - low
      - Recounted to 24, stated as one exact figure.
-     - ``FIGURE latency_cycles`` of bench run ``workload`` against the goal of 26 and the stated 24
+     - ``FIGURE latency_cycles`` of bench run ``workload``: 24, the stated figure, within the goal of 26
    * - R5
      - Revision B0 gated the lane clock with the slot valid, so samples in flight froze after a burst;
        a free-running pending register lost a sample in the sequence a, gap, b, c.
@@ -54,26 +56,28 @@ its severity, the change to the plan, and the test or run that covers it, with i
      - high
      - A sweep of 260 cycles zeroes history and delay lines after core reset, taps output zero until
        their first block, links start disabled.
-     - bench run ``sweep_start``; signoff ``gatesim`` from random and all-ones starts
+     - bench run ``sweep_start`` passes; signoff ``gatesim`` from random and all-ones starts is not run
+       yet (it needs the final netlist)
    * - R7
      - Each domain saw the other's reset only after a synchronizer, so ``cfg_in_ready`` stayed high
        into a core reset and a short reset cleared one FIFO pointer but not the other.
      - medium
      - Both sides of each crossing reset at once by asynchronous assertion, released by their own
        synchronizers; minimum pulse width stated; the word taken in the asserting cycle is discarded.
-     - bench runs ``core_reset`` and ``cfg_reset`` (pulses of 1, 3 and 20 cycles during a write burst)
+     - bench runs ``core_reset`` and ``cfg_reset`` (pulses of 1, 3 and 20 cycles during a write
+       burst); both pass
    * - R8
      - A core reset during a status read tore the snapshot, dropped ``cfg_out_valid`` or left the read
        unanswered.
      - medium
      - The hold register has no reset; ``cfg_out_valid`` holds until taken; a read pending at a core
        reset is answered with bit 27 set.
-     - bench run ``status_reset``
+     - bench run ``status_reset``; passes
    * - R9
      - Writing U inside an interval made the ramp overshoot by up to 128 steps or run past its end.
      - medium
      - U takes effect at the next interval boundary.
-     - bench run ``update_change``, against the model
+     - bench run ``update_change``, against the model; passes
    * - R10
      - Sizing the outline from synthesized area at 53% gave 58 to 62% after routing.
      - medium

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at the slow corner (SS) with the ``func``
+constraints, 5% on-chip variation and 24 ps of setup uncertainty, on placed cells with estimated
+wire parasitics and an ideal clock, so hold is not judged before the clock tree. Areas are cell
+areas without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - fce_link
+     - 5b56097
+     - synthesis, LANES 1 and 2
+     -
+     -
+     -
+     -
+     -
+     - 3,905 / 7,432
+     - r01_lanes.rst
+   * - r02
+     - fce_link
+     - 828bab3
+     - detailed placement
+     - -6.4
+     - -31.9
+     - not judged
+     - not judged
+     - not judged
+     - 8,287
+     - r02_fce_link_place.rst
+   * - r03
+     - despina_fce
+     - 828bab3
+     - detailed placement
+     - -313.4
+     - -3,646
+     - not judged
+     - not judged
+     - not judged
+     - 3,194
+     - r03_top_place.rst
+   * - r04
+     - fce_link
+     - f6eb9e5
+     - detailed placement
+     - -41.1
+     - -348.2
+     - not judged
+     - not judged
+     - not judged
+     - 8,344
+     - r04_fce_link_kept_flops.rst
+   * - r05
+     - despina_fce
+     - f6eb9e5
+     - detailed placement
+     - +2.9
+     - 0
+     - not judged
+     - not judged
+     - not judged
+     - 2,908
+     - r05_top_summer_fix.rst
