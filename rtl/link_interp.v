@@ -506,7 +506,7 @@ module link_interp #(
 
   // sum over the terms, started at the rounding constant
   reg  [2:0]  step_term6;
-  wire        sum_first = step_gain_pipe[4] || step_term5 == 3'd0;
+  reg         sum_first;
   wire        sum_last = step_gain_pipe[5] || step_term6 == 3'd7;
   reg  [34:0] engine_sum_real;
   reg  [34:0] engine_sum_imag;
@@ -534,6 +534,11 @@ module link_interp #(
     .sum   (next_imag_sum),
     .carry (next_imag_carry)
   );
+
+  // the first-term flag is decoded a stage early, so the accumulator loop starts from a register
+  always @(posedge clk) begin
+    sum_first <= step_gain_pipe[3] || step_term4 == 3'd0;
+  end
 
   always @(posedge clk) begin
     step_term6 <= step_term5;
