@@ -40,6 +40,7 @@ Before repair the worst path was -114.3 ps, in the interpolator's coefficient ac
 
 The result sits at the 5% goal (-40.7 ps) and not within it. The worst paths are the FIR engine's
 sum in ``u_interp`` (``step_term5`` to ``engine_sum_imag``, -41.1 ps) and a lane product (-22.3 ps).
-The engine's accumulator is the next RTL change: its last partial product and the accumulation
-share one stage, and splitting them costs one cycle of the engine's 101 cycles per interval, which
-the 160-cycle interval at U = 32 allows.
+The first of them ran through the compare that decides whether a term is the first of a sum, then
+the accumulator's base mux, a 3:2 stage and the 35-bit add. The change that followed (commit
+f1b302b) decodes that flag one stage early into a register, which removes the compare from the
+loop. All bench runs pass on it; its placement is the next run.

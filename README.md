@@ -52,8 +52,8 @@ Open, in the order they will be worked:
 - The top's spare clusters take 3.92% of its cell area, because its cell area is small and every
   point must still lie within 25 um of a cluster. The specification asks for 3%.
 - The partition's placed slack (-41.1 ps in r04) sits at the 5% goal rather than within it. The
-  worst path is the interpolator's FIR accumulator, which the next RTL change splits over two
-  stages.
+  worst path is the interpolator's FIR accumulator. Commit f1b302b takes the first-term decode out
+  of that loop; the bench passes on it, and its placement has not been run yet.
 - CI took 28 minutes in a clean clone, over its 20-minute aim: the partition's global placement
   alone takes 13 to 16 minutes, because routing is limited to M5 and the placer spends most of its
   iterations on congestion. The same congestion figure (1.19) is a risk for the partition's
