@@ -75,3 +75,14 @@ areas without fill, taps or macros.
      - not judged
      - 2,908
      - r05_top_summer_fix.rst
+   * - r06
+     - despina_fce
+     - f6eb9e5
+     - detailed placement
+     - +1.1
+     - 0
+     - not judged
+     - not judged
+     - not judged
+     - 2,893
+     - r06_top_full_chain.rst

@@ -11,7 +11,7 @@ decodes configuration packets on its own 250 MHz clock.
 
 ![despina_fce placed](runs/despina_fce_placed.png)
 
-Placement density of the placed top (run r05, 854 x 417 um): eight partitions in two rows with the
+Placement density of the placed top (run r06, 854 x 417 um): eight partitions in two rows with the
 spine between them, the receive summers in the corner west of the notch, and the notch itself
 (black) kept empty for the transceiver quad. runs/fce_link_placed.png shows one partition.
 
@@ -29,11 +29,11 @@ own checks track stand in signoff/pending.
 | transmit-to-receive latency | at most 26 cycles, stated exactly | 24 | bench `workload` and `slot_phase`, 42e3b88 | met |
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), 42e3b88 | met |
 | placed setup slack, fce_link | within 5% of the period (-41 ps) | -41.1 ps (r02: -6.4 ps before the kept-flop change) | r04, f6eb9e5 | at the goal, not within it |
-| placed setup slack, despina_fce | within 5% of the period (-41 ps) | +2.9 ps (r03: -313.4 ps before the summer fix) | r05, f6eb9e5 | met |
+| placed setup slack, despina_fce | within 5% of the period (-41 ps) | +1.1 ps (r03: -313.4 ps before the summer fix) | r06, f6eb9e5 | met |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 56,878 synthesized, 59,777 placed | r01, r04 | see runs/r01_lanes.rst |
-| cells in the top | 16,000 estimated; 32,000 planned in the limits | 19,212 synthesized, 21,015 placed | r05 | within the planned size |
+| cells in the top | 16,000 estimated; 32,000 planned in the limits | 19,212 synthesized, 20,883 placed | r06 | within the planned size |
 | partition utilization | 53% on the routed database | 49.6% after placement | r04 | open until routing |
-| SLVT share | at most 28% of cells | 6.0% (fce_link), 9.5% (top) after placement | r04, r05 | met so far |
+| SLVT share | at most 28% of cells | 6.0% (fce_link), 9.6% (top) after placement | r04, r06 | met so far |
 | spare cells | 3% of cell area, 25 um coverage | 3.03% (fce_link), 3.92% (top) | r02, r03 | top over 3%, see below |
 | mutants | 26 of 30, 14 of 20 in control | fce_link 26/30 and 17/20, top 28/30 and 19/20 | signoff `mutants` in CI, f6eb9e5 | met |
 | coverage | 90% of lines and branches | not run yet | | open, joins CI at RTL freeze |
