@@ -29,10 +29,10 @@ Both sizes of ``fce_link`` were synthesized with the flow's Yosys script at the 
      - 9.8%
      - 14,308
 
-The statement of work estimates 29,000 cells per partition, counted in generic cells, and neither
-setting comes near it in ASAP7 cells: one lane is 41% over and two lanes 97% over. The
+The specification's first estimate is 29,000 cells per partition, counted in generic cells, and
+neither setting comes near it in ASAP7 cells: one lane is 41% over and two lanes 97% over. The
 specification's planned size for the partition, in its sign-off limits, is 58,000 cells, and two
-lanes come within 1.4% of it. ``LANES`` stays at 2, the plan's value, because it meets the planned
+lanes come within 1.4% of it. ``LANES`` stays at 2, the specification's value, because it meets the planned
 size and keeps the eight taps that the channel model needs. One lane would only have saved the
 second delay line and multiplier. The difference from the 29,000 estimate is left as it is,
 neither padded nor cut.

@@ -4,7 +4,7 @@ r02: first placement of fce_link
 The partition was placed from the RTL of commit 5b56097 with the flow of commit 828bab3, at
 813.8 ps, on a core sized from the synthesized area: 7,430 um2 of cells, about 8,900 um2 once scan,
 taps, spares and repair are added, plus 6,880 um2 of macros, at 53% gives 31,300 um2. The outline
-became 161.136 x 200.88 um (the plan's first estimate was 143 x 184 um), on the top's site grid.
+became 161.136 x 200.88 um (the specification's first estimate was 143 x 184 um), on the top's site grid.
 
 Global placement spent 2,050 of its 2,411 iterations on congestion, with signal routing limited to
 M5::
