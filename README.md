@@ -54,7 +54,7 @@ Open, in the order they will be worked:
 - The partition's placed slack (-41.1 ps in r04) sits at the 5% goal rather than within it. The
   worst path is the interpolator's FIR accumulator. Commit f1b302b takes the first-term decode out
   of that loop; the bench passes on it, and its placement has not been run yet.
-- CI took 28 minutes in a clean clone, over its 20-minute aim: the partition's global placement
+- CI took 24 to 28 minutes in clean clones, over its 20-minute aim: the partition's global placement
   alone takes 13 to 16 minutes, because routing is limited to M5 and the placer spends most of its
   iterations on congestion. The same congestion figure (1.19) is a risk for the partition's
   routing.
