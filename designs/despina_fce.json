@@ -4,6 +4,7 @@
     "rtl/despina_fce.v",
     "rtl/top_resets.v",
     "rtl/top_ingress.v",
+    "rtl/top_column_stage.v",
     "rtl/top_return.v",
     "rtl/top_summer.v",
     "rtl/top_cfg_decoder.v",

@@ -49,6 +49,12 @@ module despina_fce (
   wire [7:0]   link_enabled;
   wire [7:0]   link_ready;
   wire [7:0]   link_write;
+  wire [159:0] column_tx_data;
+  wire [4:0]   column_tx_valid;
+  wire [4:0]   column_tx_slot;
+  wire [7:0]   link_wr_valid;
+  wire [59:0]  column_wr_addr;
+  wire [319:0] column_wr_data;
   wire [11:0]  write_address;
   wire [63:0]  write_data;
   wire [11:0]  rx_gain0;
@@ -102,17 +108,113 @@ module despina_fce (
     .drop1_count   (drop1_count)
   );
 
+  // partition columns, west to east: links 0 and 1, 2 and 3, 4 and 5, then 6, then 7
+  top_column_stage #(
+    .LINKS (2)
+  ) u_column0 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .stream_data   (stream0_data),
+    .stream_valid  (stream0_valid),
+    .stream_slot   (slot),
+    .write_valid   (link_write[1:0]),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .tx_data       (column_tx_data[31:0]),
+    .tx_valid      (column_tx_valid[0]),
+    .tx_slot       (column_tx_slot[0]),
+    .cfg_wr_valid  (link_wr_valid[1:0]),
+    .cfg_wr_addr   (column_wr_addr[11:0]),
+    .cfg_wr_data   (column_wr_data[63:0])
+  );
+
+  top_column_stage #(
+    .LINKS (2)
+  ) u_column1 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .stream_data   (stream0_data),
+    .stream_valid  (stream0_valid),
+    .stream_slot   (slot),
+    .write_valid   (link_write[3:2]),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .tx_data       (column_tx_data[63:32]),
+    .tx_valid      (column_tx_valid[1]),
+    .tx_slot       (column_tx_slot[1]),
+    .cfg_wr_valid  (link_wr_valid[3:2]),
+    .cfg_wr_addr   (column_wr_addr[23:12]),
+    .cfg_wr_data   (column_wr_data[127:64])
+  );
+
+  top_column_stage #(
+    .LINKS (2)
+  ) u_column2 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .stream_data   (stream1_data),
+    .stream_valid  (stream1_valid),
+    .stream_slot   (slot),
+    .write_valid   (link_write[5:4]),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .tx_data       (column_tx_data[95:64]),
+    .tx_valid      (column_tx_valid[2]),
+    .tx_slot       (column_tx_slot[2]),
+    .cfg_wr_valid  (link_wr_valid[5:4]),
+    .cfg_wr_addr   (column_wr_addr[35:24]),
+    .cfg_wr_data   (column_wr_data[191:128])
+  );
+
+  top_column_stage #(
+    .LINKS (1)
+  ) u_column3 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .stream_data   (stream1_data),
+    .stream_valid  (stream1_valid),
+    .stream_slot   (slot),
+    .write_valid   (link_write[6]),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .tx_data       (column_tx_data[127:96]),
+    .tx_valid      (column_tx_valid[3]),
+    .tx_slot       (column_tx_slot[3]),
+    .cfg_wr_valid  (link_wr_valid[6]),
+    .cfg_wr_addr   (column_wr_addr[47:36]),
+    .cfg_wr_data   (column_wr_data[255:192])
+  );
+
+  top_column_stage #(
+    .LINKS (1)
+  ) u_column4 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .stream_data   (stream1_data),
+    .stream_valid  (stream1_valid),
+    .stream_slot   (slot),
+    .write_valid   (link_write[7]),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .tx_data       (column_tx_data[159:128]),
+    .tx_valid      (column_tx_valid[4]),
+    .tx_slot       (column_tx_slot[4]),
+    .cfg_wr_valid  (link_wr_valid[7]),
+    .cfg_wr_addr   (column_wr_addr[59:48]),
+    .cfg_wr_data   (column_wr_data[319:256])
+  );
+
   fce_link u_link0 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[0]),
-    .tx_data           (stream0_data),
-    .tx_valid          (stream0_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[31:0]),
+    .tx_valid          (column_tx_valid[0]),
+    .tx_slot           (column_tx_slot[0]),
     .link_data         (link_data[31:0]),
     .link_valid        (link_valid[0]),
-    .cfg_wr_valid      (link_write[0]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[0]),
+    .cfg_wr_addr       (column_wr_addr[11:0]),
+    .cfg_wr_data       (column_wr_data[63:0]),
     .stat_frame_cycles (frame_cycles[15:0]),
     .stat_ready        (link_ready[0]),
     .stat_enabled      (link_enabled[0]),
@@ -124,14 +226,14 @@ module despina_fce (
   fce_link u_link1 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[1]),
-    .tx_data           (stream0_data),
-    .tx_valid          (stream0_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[31:0]),
+    .tx_valid          (column_tx_valid[0]),
+    .tx_slot           (column_tx_slot[0]),
     .link_data         (link_data[63:32]),
     .link_valid        (link_valid[1]),
-    .cfg_wr_valid      (link_write[1]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[1]),
+    .cfg_wr_addr       (column_wr_addr[11:0]),
+    .cfg_wr_data       (column_wr_data[63:0]),
     .stat_frame_cycles (frame_cycles[31:16]),
     .stat_ready        (link_ready[1]),
     .stat_enabled      (link_enabled[1]),
@@ -143,14 +245,14 @@ module despina_fce (
   fce_link u_link2 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[2]),
-    .tx_data           (stream0_data),
-    .tx_valid          (stream0_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[63:32]),
+    .tx_valid          (column_tx_valid[1]),
+    .tx_slot           (column_tx_slot[1]),
     .link_data         (link_data[95:64]),
     .link_valid        (link_valid[2]),
-    .cfg_wr_valid      (link_write[2]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[2]),
+    .cfg_wr_addr       (column_wr_addr[23:12]),
+    .cfg_wr_data       (column_wr_data[127:64]),
     .stat_frame_cycles (frame_cycles[47:32]),
     .stat_ready        (link_ready[2]),
     .stat_enabled      (link_enabled[2]),
@@ -162,14 +264,14 @@ module despina_fce (
   fce_link u_link3 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[3]),
-    .tx_data           (stream0_data),
-    .tx_valid          (stream0_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[63:32]),
+    .tx_valid          (column_tx_valid[1]),
+    .tx_slot           (column_tx_slot[1]),
     .link_data         (link_data[127:96]),
     .link_valid        (link_valid[3]),
-    .cfg_wr_valid      (link_write[3]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[3]),
+    .cfg_wr_addr       (column_wr_addr[23:12]),
+    .cfg_wr_data       (column_wr_data[127:64]),
     .stat_frame_cycles (frame_cycles[63:48]),
     .stat_ready        (link_ready[3]),
     .stat_enabled      (link_enabled[3]),
@@ -181,14 +283,14 @@ module despina_fce (
   fce_link u_link4 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[4]),
-    .tx_data           (stream1_data),
-    .tx_valid          (stream1_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[95:64]),
+    .tx_valid          (column_tx_valid[2]),
+    .tx_slot           (column_tx_slot[2]),
     .link_data         (link_data[159:128]),
     .link_valid        (link_valid[4]),
-    .cfg_wr_valid      (link_write[4]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[4]),
+    .cfg_wr_addr       (column_wr_addr[35:24]),
+    .cfg_wr_data       (column_wr_data[191:128]),
     .stat_frame_cycles (frame_cycles[79:64]),
     .stat_ready        (link_ready[4]),
     .stat_enabled      (link_enabled[4]),
@@ -200,14 +302,14 @@ module despina_fce (
   fce_link u_link5 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[5]),
-    .tx_data           (stream1_data),
-    .tx_valid          (stream1_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[95:64]),
+    .tx_valid          (column_tx_valid[2]),
+    .tx_slot           (column_tx_slot[2]),
     .link_data         (link_data[191:160]),
     .link_valid        (link_valid[5]),
-    .cfg_wr_valid      (link_write[5]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[5]),
+    .cfg_wr_addr       (column_wr_addr[35:24]),
+    .cfg_wr_data       (column_wr_data[191:128]),
     .stat_frame_cycles (frame_cycles[95:80]),
     .stat_ready        (link_ready[5]),
     .stat_enabled      (link_enabled[5]),
@@ -219,14 +321,14 @@ module despina_fce (
   fce_link u_link6 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[6]),
-    .tx_data           (stream1_data),
-    .tx_valid          (stream1_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[127:96]),
+    .tx_valid          (column_tx_valid[3]),
+    .tx_slot           (column_tx_slot[3]),
     .link_data         (link_data[223:192]),
     .link_valid        (link_valid[6]),
-    .cfg_wr_valid      (link_write[6]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[6]),
+    .cfg_wr_addr       (column_wr_addr[47:36]),
+    .cfg_wr_data       (column_wr_data[255:192]),
     .stat_frame_cycles (frame_cycles[111:96]),
     .stat_ready        (link_ready[6]),
     .stat_enabled      (link_enabled[6]),
@@ -238,14 +340,14 @@ module despina_fce (
   fce_link u_link7 (
     .clk_core          (clk_core),
     .rst_core_n        (link_rst_n[7]),
-    .tx_data           (stream1_data),
-    .tx_valid          (stream1_valid),
-    .tx_slot           (slot),
+    .tx_data           (column_tx_data[159:128]),
+    .tx_valid          (column_tx_valid[4]),
+    .tx_slot           (column_tx_slot[4]),
     .link_data         (link_data[255:224]),
     .link_valid        (link_valid[7]),
-    .cfg_wr_valid      (link_write[7]),
-    .cfg_wr_addr       (write_address),
-    .cfg_wr_data       (write_data),
+    .cfg_wr_valid      (link_wr_valid[7]),
+    .cfg_wr_addr       (column_wr_addr[59:48]),
+    .cfg_wr_data       (column_wr_data[319:256]),
     .stat_frame_cycles (frame_cycles[127:112]),
     .stat_ready        (link_ready[7]),
     .stat_enabled      (link_enabled[7]),

@@ -21,11 +21,6 @@ module top_ingress (
   reg         edge1_valid;
   reg  [2:0]  slot_count;
   reg         slot_start;
-  reg  [31:0] fan0_data;
-  reg         fan0_valid;
-  reg  [31:0] fan1_data;
-  reg         fan1_valid;
-  reg         fan_slot;
   reg         drop0;
   reg         drop1;
 
@@ -85,29 +80,21 @@ module top_ingress (
     end
   end
 
-  // fan-out stages
+  // first fan-out stage
   always @(posedge clk) begin
-    fan0_data <= edge0_data;
-    fan1_data <= edge1_data;
-    stream0_data <= fan0_data;
-    stream1_data <= fan1_data;
+    stream0_data <= edge0_data;
+    stream1_data <= edge1_data;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      fan0_valid <= 1'b0;
-      fan1_valid <= 1'b0;
-      fan_slot <= 1'b0;
       stream0_valid <= 1'b0;
       stream1_valid <= 1'b0;
       slot <= 1'b0;
     end else begin
-      fan0_valid <= edge0_valid & slot_start;
-      fan1_valid <= edge1_valid & slot_start;
-      fan_slot <= slot_start;
-      stream0_valid <= fan0_valid;
-      stream1_valid <= fan1_valid;
-      slot <= fan_slot;
+      stream0_valid <= edge0_valid & slot_start;
+      stream1_valid <= edge1_valid & slot_start;
+      slot <= slot_start;
     end
   end
 
