@@ -72,12 +72,13 @@ despina_fce_GDS = $(BUILD)/fce_link/final.gds
 $(eval $(call level_rules,fce_link))
 $(eval $(call level_rules,despina_fce))
 
-# partition views for the top, from the routed partition
+# partition views for the top, from the routed partition, or from its clock tree stage with ABSTRACT_SOURCE=cts
 .PHONY: fce_link-abstract
-fce_link-abstract: fce_link-eco
-	$(STAGE) fce_link abstract eco openroad flow/abstract.tcl $(fce_link_INPUTS)
-	CORNER=TT $(STAGE) fce_link abstract_typical eco openroad flow/abstract.tcl $(fce_link_INPUTS)
-	CORNER=FF $(STAGE) fce_link abstract_fast eco openroad flow/abstract.tcl $(fce_link_INPUTS)
+ABSTRACT_SOURCE ?= eco
+fce_link-abstract: fce_link-$(ABSTRACT_SOURCE)
+	$(STAGE) fce_link abstract $(ABSTRACT_SOURCE) openroad flow/abstract.tcl $(fce_link_INPUTS)
+	CORNER=TT $(STAGE) fce_link abstract_typical $(ABSTRACT_SOURCE) openroad flow/abstract.tcl $(fce_link_INPUTS)
+	CORNER=FF $(STAGE) fce_link abstract_fast $(ABSTRACT_SOURCE) openroad flow/abstract.tcl $(fce_link_INPUTS)
 despina_fce-floorplan: fce_link-abstract
 # The floorplan and placement key on the partition's outline and pins; its timing views enter the key from the
 # clock tree on, where its insertion delay shapes the top's tree.

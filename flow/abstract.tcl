@@ -5,9 +5,17 @@
 set ::timing_model 1
 set ::clock_tree_built 1
 source flow/common.tcl
-load_stage eco
-read_spef $level_dir/eco.spef
+load_stage $::env(PREVIOUS)
 unset_timing_derate
+
+# Views from the routed database carry its extraction. Views from the clock tree stage, which let the top start
+# before the partition is routed, carry placement estimates, and the top's tree must be built again on the routed ones.
+if {$::env(PREVIOUS) eq "eco"} {
+  read_spef $level_dir/eco.spef
+} else {
+  puts "views from the $::env(PREVIOUS) stage on placement parasitics"
+  estimate_parasitics -placement
+}
 
 set role [dict get {SS slow TT typical FF fast} $corner]
 if {$role eq "slow"} {

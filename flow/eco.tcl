@@ -24,9 +24,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Every port meets a buffer before any logic, as integration expects; repair buffered only some of them.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-
 # A spare cluster's one tie cell may drive inputs that the cluster spread along a row. Ties that drive more than
 # eight inputs get a second tie cell, and more, for each further group of eight, next to the group.
 set tie_master [[[lindex [get_cells spare*_tie] 0] cell] name]

@@ -1,6 +1,9 @@
 source flow/common.tcl
 load_stage place
 
+# Every port meets a buffer before any logic, as integration expects. The scan enable, under case analysis, is
+# buffered after the clock tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

@@ -6,7 +6,7 @@ set level_libs [list $partition_dir/fce_link_slow.lib]
 # outline
 # Five partitions and four 11.664 um channels fill the width, two rows and a 10.8 um spine the height. Widths are
 # multiples of 0.432 um and heights of 2.16 um, so every partition lands on the top's sites, rows and tracks.
-set partition_width 161.136
+set partition_width 156.384
 set partition_height 200.88
 set channel 11.664
 set spine 10.8

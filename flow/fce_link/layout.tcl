@@ -2,12 +2,11 @@
 set level_lefs {}
 set level_libs {}
 
-# outline
-# The core holds the twelve macros (6,880 um2) and about 8,900 um2 of cells once scan, taps, spares and repair are
-# added to the 7,430 um2 of the synthesized netlist, which at 53% needs about 31,300 um2.
+# outline, fixed at RTL freeze
+# The first routed pass measured 16,046 um2 of cells, taps and macros, which at 53% needs a core of about 30,300 um2.
 # Widths are multiples of 0.432 um and heights of 2.16 um, so the partition's sites, rows and tracks stay on the
 # top's grid wherever it is placed on that grid.
-set die_width 161.136
+set die_width 156.384
 set die_height 200.88
 set core_margin_x 1.08
 set core_margin_y 2.16
