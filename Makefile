@@ -48,7 +48,7 @@ $(1)-report: $(1)-detail
 
 # clock tree, routing and the final database, each stage also reading the level's routing settings
 $(1)-cts: $(1)-detail
-	$(STAGE) $(1) cts detail openroad flow/cts.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_VIEWS)
+	$(STAGE) $(1) cts detail openroad flow/cts.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_CLOCK_SCRIPTS) $$($(1)_VIEWS)
 $(1)-groute: $(1)-cts
 	$(STAGE) $(1) groute cts openroad flow/groute.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
 $(1)-route: $(1)-groute

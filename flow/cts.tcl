@@ -22,11 +22,15 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# tree
+# tree, with the level's own steps before and after it
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
+foreach script $clock_tree_before {
+  source $script
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  {*}$clock_tree_options
 
 # leaves: nets of the tree's buffers that reach flops without a clock gate on the way, with the driver's place and
 # the clock port at the root
@@ -85,6 +89,9 @@ foreach entry $hung {
   $iterm connect $best
 }
 puts "SRAM and spare clock pins hung on the register tree: [llength $hung]"
+foreach script $clock_tree_after {
+  source $script
+}
 
 # constraints again, now that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

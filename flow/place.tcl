@@ -105,6 +105,25 @@ dict for {domain chains} $scan_domains {
     set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
 
     set order [concat $up $down]
+
+    # The stripe's walk is a loop, so a chain that continues into a partition is cut open after the flop nearest to
+    # the partition's first scan input, and the hop across the spine stays short.
+    if {$domain eq "clk_core" && [llength $groups] == $count} {
+      lassign [lindex $groups $index] x partition numbers
+      lassign [centre [[$partition findITerm "scan_in\[[lindex $numbers 0]\]"] getBBox]] pin_x pin_y
+      set nearest 0
+      set best 1e18
+      for {set position 0} {$position < [llength $order]} {incr position} {
+        lassign [lindex $order $position] inst flop_x flop_y
+        set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+        if {$distance < $best} {
+          set nearest $position
+          set best $distance
+        }
+      }
+      set order [concat [lrange $order [expr {$nearest + 1}] end] [lrange $order 0 $nearest]]
+    }
+
     if {[llength $order] > 1 && [odb::dbBoolProperty_find [lindex $order end 0] synchronizer_first] ne "NULL"} {
       set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
     }

@@ -65,8 +65,8 @@ set notch_south_start [expr {0.009 + round(([slot_x 4] - $channel / 2 - 19 - 0.0
 set config_start [expr {0.009 + ceil(([slot_x 3] - $channel + 0.05 - 0.009) / 0.036) * 0.036}]
 set pin_rows [list \
   M4 0 $west_start 0 0.144 0.144 {{tx0_data[*] tx0_valid} {tx_slot rst_core_n clk_core} {tx1_data[*] tx1_valid}} \
-  M4 [expr {$notch_x - 0.108}] $notch_west_start 0 0.576 1.152 {{rx0_data[*] rx0_valid} {rx1_data[*] rx1_valid}} \
-  M3 $notch_south_start [expr {$notch_y - 0.108}] 0.576 0 1.152 {{rx2_data[*] rx2_valid} {rx3_data[*] rx3_valid}} \
+  M4 [expr {$notch_x - 0.108}] $notch_west_start 0 1.152 2.304 {{rx0_data[*] rx0_valid} {rx1_data[*] rx1_valid}} \
+  M3 $notch_south_start [expr {$notch_y - 0.108}] 1.152 0 2.304 {{rx2_data[*] rx2_valid} {rx3_data[*] rx3_valid}} \
   M3 $config_start 0 0.108 0 0 \
     {{clk_cfg rst_cfg_n} {cfg_in_data[*] cfg_in_valid cfg_in_ready} {cfg_out_data[*] cfg_out_valid cfg_out_ready} {scan_en scan_in[*] scan_out[*]}} \
 ]
@@ -105,7 +105,9 @@ set spare_regions [list \
   {NAND2x1 1 NOR2x1 2 AND2x2 2 OR2x2 2 AOI21x1 1 OAI21x1 1 AO22x1 2 XOR2x1 1 INVx1 1 SDFHx1 4}]
 
 # placement
-set place_density 0.6
+# The summers pack into the foot of the corner region, where the spine's traffic turns, and at a target density of
+# 0.6 that corner overflowed in global routing. A lower target and receive pins at twice the pitch spread them.
+set place_density 0.45
 
 # placement repair: SLVT within the specification's 28% of cells, with a margin for later repairs
 set slvt_share 0.26

@@ -1,25 +1,30 @@
 # clock tree
 # The trunk runs along the spine on the upper layers. The partitions' clock pins are sinks whose timing views carry
 # their own insertion delay, which the tree builder takes into its balance.
+# The tree is built on M7's resistance, 12.5 ohm/um, but global routing put parts of its long branches on M3 to M5
+# (19 to 36 ohm/um). Setup of +2.6 ps and hold of +2.0 ps after the tree read -157 and -125 ps on those routes, and
+# -63 and -92 ps with the clock held to M6 and M7, whose resistance the estimate matches.
 set clock_estimate_layer M7
-set clock_layers M3-M7
+set clock_layers M6-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set clock_tree_options {}
+set clock_tree_before {}
+set clock_tree_after {}
 
 # hold: repaired at the fast corner with a margin for the change from estimated to extracted wires
 set hold_margin 15
 
 # routing
-set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+# M6 is the only horizontal layer over the partitions, and nets between the corner region and the strip under the
+# notch cross B4 on it. With 10% of M6 and M7 held back, three congestion iterations left 1,206 overflows there, at
+# most 3 on a gcell of about 23 tracks, and with none held back 441; the clock's own wires are on these layers too.
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0}
 set antenna_iterations 5
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
-# The top's remaining setup misses come from the write bus fanning out from one register to eight partitions and
-# from the clock tree's spread, which repair cannot mend, and repair after global routing ran for over 15 minutes
-# without progress. Repair is left out after global routing and in the ECO. The router's first optimization
-# iteration took about 30 minutes with 6,395 violations left by the initial route, so this first pass asks for the
-# initial route alone. The router still starts its first optimization iteration at this limit.
-set route_repair 0
-set route_iterations 1
+# repair after global routing and in the ECO, and the router's iteration limit (its default)
+set route_repair 1
+set route_iterations 64

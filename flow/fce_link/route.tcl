@@ -6,6 +6,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set clock_tree_options {}
+set clock_tree_before {}
+set clock_tree_after {}
 
 # hold: repaired at the fast corner with a margin for the change from estimated to extracted wires
 set hold_margin 15
