@@ -11,7 +11,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_splash -no_init -threads 8
 PLACE_STAGES := floorplan tapcell pdn scan spares place repair detail
 
-.PHONY: all fce_link despina_fce ci ci-place pictures check-floorplan check-floorplan-cases
+.PHONY: all fce_link despina_fce ci ci-place pictures routed-pictures check-floorplan check-floorplan-cases
 
 all: despina_fce
 
@@ -113,6 +113,13 @@ pictures:
 	  openroad -no_splash -gui -exit flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/detail.odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_placed.png \
 	  openroad -no_splash -gui -exit flow/picture.tcl
+
+# the same of the routed levels, from their ECO databases
+routed-pictures:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/fce_link/eco.odb RESOLUTION=0.4 PICTURE=$(CURDIR)/runs/fce_link_routed.png \
+	  openroad -no_splash -gui -exit flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/eco.odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_routed.png \
+	  openroad -no_splash -gui -exit flow/picture_routed.tcl
 
 # project checks on the routed levels
 .PHONY: checks scan-flush scan-flush-cases xprop xprop-cases check-resets check-resets-case clock-report

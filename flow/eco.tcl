@@ -69,7 +69,11 @@ foreach net [$block getNets] {
 }
 puts "tie cells added to spread spare clusters: $split"
 
-if {$route_repair} {
+# a level may leave timing repair out of this stage and keep it after global routing
+if {![info exists eco_repair]} {
+  set eco_repair $route_repair
+}
+if {$eco_repair} {
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   # The sign-off extraction read up to 11 ps less hold slack than this one on the partition's scan inputs, so the
   # margin here covers that difference.
@@ -112,10 +116,14 @@ if {[llength $changed] > 0} {
   global_route -end_incremental -allow_congestion
   set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
   # The router can stop on a pin that has lost its access point (DRT-1231), on a net that the repair did not
-  # touch. That net loses its wires as well, and the route is run again.
+  # touch. That net loses its wires as well, and the route is run again. The error carries only its number, so
+  # the pin is read from the router's own lines.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1} message]} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
     set net [[$block findITerm $pin_name] getNet]

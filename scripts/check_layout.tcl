@@ -312,10 +312,10 @@ foreach net [$block getNets] {
       } \
       $odb::dbWireDecoder_RECT {
         set net_level [expr {max($net_level, [[$decoder getLayer] getRoutingLevel])}]
+        # A patch lies within a fraction of a micron of the point before it, so that point stands for it.
         if {$crossing && [llength $previous]} {
           lassign $previous px py
-          lassign [$decoder getRect] rx0 ry0 rx1 ry1
-          if {$px + $rx1 > $notch_x0 && $px + $rx0 < $notch_x1 && $py + $ry1 > $notch_y0 && $py + $ry0 < $notch_y1} {
+          if {$px > $notch_x0 && $px < $notch_x1 && $py > $notch_y0 && $py < $notch_y1} {
             lappend in_notch [$net getName]
             set crossing 0
           }

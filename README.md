@@ -89,7 +89,9 @@ Open:
 The test command is `make ci` (what `.ci/run` calls). `make fce_link-gds` and `make despina_fce-gds`
 run each level from synthesis to GDS through the stages synth, floorplan, tapcell, pdn, scan, spares,
 place, repair, detail, cts, groute, route, final and eco; `make fce_link-abstract` writes the
-partition's LEF and timing views for the top, one corner a session. `make signoff` rebuilds both
+partition's LEF and timing views for the top, one corner a session, from its ECO database;
+`make fce_link-abstract ABSTRACT_SOURCE=cts` writes them from its clock tree stage, so that the top
+can be placed while the partition is routed. `make signoff` rebuilds both
 levels, runs `signoff` on each and then the project's own checks (`make checks layout-checks
 flat-timing`); it takes hours and runs outside CI. Each stage keys on the content of its inputs, so
 a stage runs again only when they change. Results go to build/, which is best made a link to a
