@@ -79,11 +79,6 @@ if {$eco_repair} {
   # margin here covers that difference.
   repair_timing -hold -hold_margin 15
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -95,9 +90,28 @@ foreach inst [$block getInsts] {
 }
 puts "cells added or changed by the repair: [llength $changed]"
 
+# Only those cells are legalized, each a site clear of its neighbours, and the rest stay where they were routed.
+# A hold buffer legalized against a scan flop had left its scan input without an access point (DRT-1231).
+set padded {}
+foreach inst $changed {
+  $inst setPlacementStatus PLACED
+  set instance [sta::find_instance [$inst getName]]
+  if {$instance ne "NULL" && $instance ne ""} {
+    lappend padded $instance
+  }
+}
+if {[llength $changed] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The router keeps every wire it can, so the nets of changed cells lose theirs and are routed again.
 if {[llength $changed] > 0} {
-  detailed_placement
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -123,14 +137,17 @@ if {[llength $changed] > 0} {
     set failed [catch {detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt >= 3 || ![llength $pins]} {
       error $message
     }
-    set net [[$block findITerm $pin_name] getNet]
-    puts "rerouting [$net getName] after: $message"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach {line pin_name} $pins {
+      set net [[$block findITerm $pin_name] getNet]
+      puts "rerouting [$net getName] after: $line"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
 } else {
