@@ -120,3 +120,36 @@ fill, taps or macros.
      - 6,395 (router, initial route)
      - 2,872
      - r08_top_first_pass.rst
+   * - r10
+     - fce_link
+     - ac0a6c1
+     - final stage (ECO stage stopped twice on DRT-1231)
+     - -9.0
+     - -86.7
+     - +4.7 ps
+     - 0
+     - 0
+     - 8,936
+     - r10_fce_link_second_pass.rst
+   * - r11
+     - despina_fce
+     - ac0a6c1
+     - global route, on the partition's early views
+     - -58.3 (after repair)
+     - -92
+     - +14.1 ps
+     - 0
+     - not judged
+     - 3,079 (placed)
+     - r11_top_early_views.rst
+   * - r12
+     - despina_fce
+     - ac0a6c1
+     - final stage
+     - -51.0
+     - -959
+     - -12.0 ps
+     - 0
+     - 1
+     - 3,302
+     - r12_top_second_pass.rst
