@@ -55,7 +55,19 @@ two scan inputs that the repair had not touched:
    Error: eco.tcl, 130 DRT-1231
 
 The stage's retry, written after r09, matched the pin in the error's message, but the message holds
-only the number, so the stage failed without a retry. It now reads the pin from the router's own
-lines (``utl::teeStringBegin``), removes that net's wires and routes again, up to three times. On
-the second run the router stopped at the same point with both pins, and the retry removed the
-wires of the first pin's net and routed again.
+only the number, so the stage failed without a retry. It now reads the pins from the router's own
+lines (``utl::teeStringBegin``). On the second run the router stopped at the same point on the
+second pin alone, after the first pin's net had been routed again. That pin's net was now the new
+hold buffer's own, with no wire to remove, so the pin itself had lost its access points: the
+stage had legalized with every cell free to move, and the hold buffer stood against the flop. The
+run was stopped before its third try.
+
+The stage now keeps every cell that the repair did not add or change locked through legalization,
+gives the changed cells a site of padding on each side, and reroutes the nets of every pin that
+the router names. Its first route iteration on the same changes then read 485 violations at 60%,
+where the earlier runs had read about 1,400.
+
+That rerun's route had reached 955 violations after its first pass and 542 at 80% of the next
+iteration when this record was written, with no DRT-1231. It had not finished, so the partition of
+this pass has no ECO database, GDS, views or sign-off run yet, and its final stage above is its
+best measured state.

@@ -47,3 +47,21 @@ is no drawn shape, so the DRC deck does not see it.
 The initial route's violations were M2 end-of-line keep-outs (1,515), rechecks (1,223) and shorts
 (577) in the channels, and 366 shorts on M6, and they fell as in the partition. In r08 the same
 route had been stopped with 4,156 violations in its first iteration, at 63 overflows.
+
+ECO stage
+---------
+
+The ECO stage (the version before the locked legalization of r10) added 117 tie cells to the spare
+clusters, repaired setup from -51.0 ps to -4.2 ps on one endpoint (``u_ingress.edge1_data[24]``,
+the transmit input budget) and put 185 hold buffers on 202 endpoints, 352 cells in all. Its route
+went from 1,564 violations after the first pass to 94, 72 and 3, and then held at 1 through the
+stubborn-tile iterations, the same spacing to the notch's blockage as above; it was at iteration 39
+of 64 when this record was written and had not finished. The top of this pass therefore has no
+ECO database, GDS or sign-off run yet. Its layout targets pass on the final stage's database
+(``scripts/check_layout.tcl``): SLVT 15.49% of 23,644 cells, channels of 11.664 um, routing up to
+M7 and nothing in the notch, spares 2.71% of cell area with every point within 22.4 um and every
+register within 23.6 um (``clk_core``) and 23.1 um (``clk_cfg``) of a spare flop.
+
+The partition's views were those of its clock tree stage throughout, so the top's tree, repair and
+ECO are balanced to them. Views from placement parasitics can differ from the routed partition's by
+tens of picoseconds of clock latency, and that difference is still to be measured on this design.

@@ -68,9 +68,10 @@ Open:
 
 - The second pass has no GDS and no sign-off run yet at either level. The ECO stage of the
   partition (r10) stopped twice on DRT-1231, on the scan input of a flop that a new hold buffer had
-  been legalized against; the stage now legalizes only the cells that it adds or changes, each a
+  been legalized against. The stage now legalizes only the cells that it adds or changes, each a
   site clear of its neighbours, and reroutes the nets of every pin that the router names. Its
-  rerun and the top's ECO stage were running when this pass was recorded.
+  rerun (955 violations after the first pass, no DRT-1231 so far) and the top's ECO stage (1
+  violation, iteration 39 of 64) had not finished when this pass was recorded.
 - The top (r12) reads setup -51.0 ps and hold -12.0 ps on the flow's extraction before its ECO
   stage, which repaired them to -4.2 ps and +15 ps on its own estimate. Flat timing across both
   levels and the top's scan flush wait for its ECO stage.
