@@ -56,7 +56,7 @@ $(1)-route: $(1)-groute
 $(1)-final: $(1)-route
 	$(STAGE) $(1) final route openroad flow/final.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
 $(1)-eco: $(1)-final
-	$(STAGE) $(1) eco final openroad flow/eco.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
+	$(STAGE) $(1) eco final openroad flow/eco.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_VIEWS)
 $(1)-gds: $(1)-eco
 	GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/eco.def GDS_OUT=$(BUILD)/$(1)/final.gds \
 	GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$$(GDS_LEFS) $$($(1)_LEF)" \
@@ -72,7 +72,7 @@ despina_fce_GDS = $(BUILD)/fce_link/final.gds
 $(eval $(call level_rules,fce_link))
 $(eval $(call level_rules,despina_fce))
 
-# partition views for the top, from the routed partition, or from its clock tree stage with ABSTRACT_SOURCE=cts
+# partition views for the top, from the routed partition, or from an earlier stage with ABSTRACT_SOURCE=cts or final
 .PHONY: fce_link-abstract
 ABSTRACT_SOURCE ?= eco
 fce_link-abstract: fce_link-$(ABSTRACT_SOURCE)

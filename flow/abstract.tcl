@@ -10,8 +10,8 @@ unset_timing_derate
 
 # Views from the routed database carry its extraction. Views from the clock tree stage, which let the top start
 # before the partition is routed, carry placement estimates, and the top's tree must be built again on the routed ones.
-if {$::env(PREVIOUS) eq "eco"} {
-  read_spef $level_dir/eco.spef
+if {$::env(PREVIOUS) in {final eco}} {
+  read_spef $level_dir/$::env(PREVIOUS).spef
 } else {
   puts "views from the $::env(PREVIOUS) stage on placement parasitics"
   estimate_parasitics -placement

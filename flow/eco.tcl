@@ -74,6 +74,8 @@ if {![info exists eco_repair]} {
   set eco_repair $route_repair
 }
 if {$eco_repair} {
+  # slew read on the extracted wires can pass the limit where the estimate did not
+  repair_design
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   # The sign-off extraction read up to 11 ps less hold slack than this one on the partition's scan inputs, so the
   # margin here covers that difference.
