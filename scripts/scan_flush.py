@@ -439,7 +439,9 @@ class Design:
             return self.root_cache[key]
         root = None
         current_scope, current = scope, net
-        for _ in range(64):
+        # The routed top's scan enable alone passes 41 buffers on its way across the die, so the bound only guards
+        # against a loop.
+        for _ in range(4096):
             if current in current_scope.level.input_ports:
                 port = current_scope.level.input_ports[current]
                 if current_scope.parent is None:
@@ -468,7 +470,7 @@ class Design:
 
     # the flop that drives a D pin through buffers and inverters alone, with its scope
     def source_flop(self, scope, net):
-        for _ in range(64):
+        for _ in range(4096):
             if net is None:
                 return None
             if net in scope.level.input_ports:
