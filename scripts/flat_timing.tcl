@@ -148,11 +148,20 @@ if {$spef} {
   }
 
   # A driver without parasitics counts where it has a load, so spare outputs left open pass. The search stops at
-  # the tenth.
+  # the tenth. The report lists the unannotated drivers after its first count and the partial ones after its second.
   set loaded {}
-  foreach line [lrange [split [string trim $annotation] \n] 1 end] {
-    if {[llength $loaded] >= 10} break
+  set section none
+  foreach line [split [string trim $annotation] \n] {
+    if {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+      continue
+    } elseif {[regexp {^Found \d+ unannotated} $line]} {
+      set section unannotated
+      continue
+    }
     set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} continue
+    if {[llength $loaded] >= 10} break
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
       lappend loaded $name
@@ -188,6 +197,15 @@ foreach {side check} {max setup min hold} {
     fail $figure
   } else {
     puts "PASS $figure"
+  }
+}
+
+# worst paths anywhere
+foreach {side check} {max setup min hold} {
+  puts "\nworst $check paths: slack ps, start, end"
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "%8.1f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 
