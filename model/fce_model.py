@@ -512,6 +512,21 @@ def expected_rx(scenario, variants):
     return reference, checks
 
 
+def expected_link(scenario, variants):
+    """output of link 0 alone, fed by stream 0, in the first variant, and where every variant agrees"""
+    results = []
+    for variant in variants:
+        arrivals = arrival_slots(scenario, variant)
+        sweep_end = variant.pick(*scenario.sweep_end)
+        model = LinkModel(0, scenario, variant, arrivals)
+        results.append(model.run(scenario.tx_valid[0], scenario.tx_real[0], scenario.tx_imag[0], sweep_end))
+    agree = np.ones(scenario.slots, dtype=bool)
+    for other in results[1:]:
+        for a, b in zip(results[0], other):
+            agree &= a == b
+    return results[0], agree
+
+
 # ingress at cycle level, for the drop counters
 
 def slot_strobe(cycles, first):

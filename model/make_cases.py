@@ -162,11 +162,13 @@ class Case:
     def stream(self, seed, valid, corners):
         self.streams.append({"seed": seed, "amplitude": AMPLITUDE, "corners": corners, "valid": valid})
 
-    def save(self, folder, slots, unchecked_limit):
+    def save(self, folder, slots, unchecked_limit, write_window=WRITE_WINDOW, extra=None):
         self.packets.sort(key=lambda packet: packet["slot"])
         case = {"generated_by": "python3 model/make_cases.py", "run": self.run, "purpose": self.purpose,
-                "slots": slots, "lanes": 2, "write_window": WRITE_WINDOW, "sweep_end": list(SWEEP_END),
-                "unchecked_limit": unchecked_limit, "streams": self.streams, "packets": self.packets}
+                "slots": slots, "lanes": 2, "write_window": write_window, "sweep_end": list(SWEEP_END),
+                "unchecked_limit": unchecked_limit}
+        case.update(extra or {})
+        case.update({"streams": self.streams, "packets": self.packets})
         lines = ["{"]
         for key, value in case.items():
             if isinstance(value, list) and value and isinstance(value[0], dict):
@@ -492,9 +494,35 @@ def slot_port(folder):
     return case.save(folder, slots, 4 * (WRITE_WINDOW + 2))
 
 
+# One link on its own bench, with a constant transmit sample, so that its output is the sum of the tap
+# coefficients.  A fading sample reaches the coefficients 64 updates after the one before, so samples 64
+# to 127 of frame 0 first count in interval 4,096 + 16k of tap k.  Each window opens a little before the
+# first update that takes sample 0 or sample 64 and is checked in every slot, and every 64th slot of the
+# rest is checked as well.  The run ends long before tap 0 asks for frame 1 in interval 8,128.
+LINK_WRITE_WINDOW = 2
+FRAME_TAIL_SAMPLE = 8192
+
+
+def frame_tail(folder):
+    case = Case("frame_tail", "fce_link alone with a constant transmit sample: every tap through the second half "
+                              "of frame 0")
+    delays = {0: [0, 1, 2, 0, 1, 2, 1023, 0]}
+    gains = tap_gains(0x88, 8, [0])
+    first = setup(case, delays, gains, {})
+    windows = []
+    for sample in (0, 64):
+        for tap in (0, 3, 4, 7):
+            start = first + 32 * (64 * sample + 16 * tap) - 32
+            windows.append([start, start + 1024])
+    slots = windows[-1][1]
+    case.streams.append({"constant": [FRAME_TAIL_SAMPLE, 0], "valid": [[80, slots]]})
+    extra = {"level": "fce_link", "checked": windows, "checked_every": 64}
+    return case.save(folder, slots, 0, LINK_WRITE_WINDOW, extra)
+
+
 RUNS = {"workload": workload, "gaps": gaps, "coeff_rewrite": coeff_rewrite, "update_change": update_change,
         "sweep_start": sweep_start, "corners": corners,
-        "update_round": update_round, "slot_port": slot_port}
+        "update_round": update_round, "slot_port": slot_port, "frame_tail": frame_tail}
 
 
 def main():

@@ -42,3 +42,12 @@ load_ff = 4
 [[coverage.exclude]]
 module = "noise_radius_rom"
 reason = "generated table, every entry compared with its formula by the CI table check"
+
+# Fading samples 64 to 127 of a frame first count 4,096 intervals after the enable, past the end of every run
+# of the top's bench, and the partition alone runs the 690,000 cycles about ten times faster. The run stops
+# before the first request for frame 1, because Verilator shifts the frame queue's indexed write the wrong way
+# in the RTL as Yosys reads it, which these checks simulate.
+[[extra_bench]]
+top = "fce_link_tb"
+files = ["tb/fce_link_tb.sv"]
+plusargs = ["+test=frame_tail"]
