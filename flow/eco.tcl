@@ -73,9 +73,16 @@ puts "tie cells added to spread spare clusters: $split"
 if {![info exists eco_repair]} {
   set eco_repair $route_repair
 }
+# Slew read on the extracted wires can pass the limit where the estimate did not. The buffers that repair_design
+# adds have no parasitics until the next extraction (EST-0027): at the top, 23 of them on the spine's long nets took
+# setup from -51 to -452 ps once routed, so only the partition repairs slew here.
+if {![info exists eco_repair_design]} {
+  set eco_repair_design [expr {$level eq "fce_link"}]
+}
 if {$eco_repair} {
-  # slew read on the extracted wires can pass the limit where the estimate did not
-  repair_design
+  if {$eco_repair_design} {
+    repair_design
+  }
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   # The sign-off extraction read up to 11 ps less hold slack than this one on the partition's scan inputs, so the
   # margin here covers that difference.
