@@ -18,7 +18,8 @@ all: despina_fce
 fce_link: fce_link-detail fce_link-report
 despina_fce: despina_fce-detail despina_fce-report
 
-# stages of one level: synthesis, then each placement stage from the one before
+# stages of one level: synthesis, then each placement stage from the one before; GDS comes from the ECO stage, or
+# from the final stage with LEVEL_LAST_STAGE=final where the ECO stage can't complete
 define level_rules
 $(1)_INPUTS := flow/common.tcl flow/libs.tcl flow/$(1)/layout.tcl constraints/margins.sdc $$(wildcard constraints/$(1).*.sdc)
 
@@ -57,10 +58,11 @@ $(1)-final: $(1)-route
 	$(STAGE) $(1) final route openroad flow/final.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
 $(1)-eco: $(1)-final
 	$(STAGE) $(1) eco final openroad flow/eco.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_VIEWS)
-$(1)-gds: $(1)-eco
-	GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/eco.def GDS_OUT=$(BUILD)/$(1)/final.gds \
+$(1)_LAST_STAGE ?= eco
+$(1)-gds: $(1)-$$($(1)_LAST_STAGE)
+	GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/$$($(1)_LAST_STAGE).def GDS_OUT=$(BUILD)/$(1)/final.gds \
 	GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$$(GDS_LEFS) $$($(1)_LEF)" \
-	GDS_STREAMS="$$(GDS_STREAMS) $$($(1)_GDS)" $(STAGE) $(1) gds eco klayout flow/gds.py flow/$(1)/route.tcl
+	GDS_STREAMS="$$(GDS_STREAMS) $$($(1)_GDS)" $(STAGE) $(1) gds $$($(1)_LAST_STAGE) klayout flow/gds.py flow/$(1)/route.tcl
 endef
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -172,7 +174,8 @@ layout-checks: fce_link-eco despina_fce-eco
 	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/eco.odb $(OPENROAD) scripts/check_layout.tcl
 	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb $(OPENROAD) scripts/check_layout.tcl
 
-# each must fail: SLVT cells over their share, a spare cluster removed, a wire above the top layer, a wide channel
+# each must fail: SLVT cells over their share, a wire above the top layer, a wide channel, a spare cluster removed,
+# logic removed below the utilization target
 layout-checks-cases: fce_link-eco despina_fce-eco
 	mkdir -p $(BUILD)/cases
 	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/slvt.odb $(OPENROAD) tests/cases/layout_slvt_share.tcl
@@ -184,6 +187,12 @@ layout-checks-cases: fce_link-eco despina_fce-eco
 	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb OUTPUT=$(BUILD)/cases/channel.odb $(OPENROAD) tests/cases/layout_wide_channel.tcl
 	LEVEL=despina_fce DATABASE=$(BUILD)/cases/channel.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/channel.txt; test $$? -eq 1
 	grep "^MISS *channel" $(BUILD)/cases/channel.txt
+	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/spare.odb $(OPENROAD) tests/cases/layout_spare_removed.tcl
+	LEVEL=fce_link DATABASE=$(BUILD)/cases/spare.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/spare.txt; test $$? -eq 1
+	grep "^MISS *spare reach" $(BUILD)/cases/spare.txt
+	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/utilization.odb $(OPENROAD) tests/cases/layout_low_utilization.tcl
+	LEVEL=fce_link DATABASE=$(BUILD)/cases/utilization.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/utilization.txt; test $$? -eq 1
+	grep "^MISS *utilization" $(BUILD)/cases/utilization.txt
 
 FLAT = TOP_NETLIST=$(BUILD)/despina_fce/eco.v LINK_NETLIST=$(BUILD)/fce_link/eco.v \
   TOP_SPEF_SS=$(BUILD)/despina_fce/eco.spef LINK_SPEF_SS=$(BUILD)/fce_link/eco.spef \

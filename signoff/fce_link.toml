@@ -1,9 +1,13 @@
 include = "signoff/fce_link.limits.toml"
 design = "designs/fce_link.json"
 
+# the flow's last stage; a run on an earlier routed stage names it with -D stage=final
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/fce_link/synth.v"
-odb = "build/fce_link/eco.odb"
+odb = "build/fce_link/$stage.odb"
 gds = "build/fce_link/final.gds"
 
 [[mode]]
