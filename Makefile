@@ -76,7 +76,7 @@ $(eval $(call level_rules,despina_fce))
 
 # partition views for the top, from the routed partition, or from an earlier stage with ABSTRACT_SOURCE=cts or final
 .PHONY: fce_link-abstract
-ABSTRACT_SOURCE ?= eco
+ABSTRACT_SOURCE ?= $(fce_link_LAST_STAGE)
 fce_link-abstract: fce_link-$(ABSTRACT_SOURCE)
 	$(STAGE) fce_link abstract $(ABSTRACT_SOURCE) openroad flow/abstract.tcl $(fce_link_INPUTS)
 	CORNER=TT $(STAGE) fce_link abstract_typical $(ABSTRACT_SOURCE) openroad flow/abstract.tcl $(fce_link_INPUTS)
@@ -116,27 +116,27 @@ pictures:
 	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/detail.odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_placed.png \
 	  openroad -no_splash -gui -exit flow/picture.tcl
 
-# the same of the routed levels, from their ECO databases
+# the same of the routed levels, from their last stage
 routed-pictures:
-	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/fce_link/eco.odb RESOLUTION=0.4 PICTURE=$(CURDIR)/runs/fce_link_routed.png \
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb RESOLUTION=0.4 PICTURE=$(CURDIR)/runs/fce_link_routed.png \
 	  openroad -no_splash -gui -exit flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/eco.odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_routed.png \
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb RESOLUTION=1.5 PICTURE=$(CURDIR)/runs/despina_fce_routed.png \
 	  openroad -no_splash -gui -exit flow/picture_routed.tcl
 
 # project checks on the routed levels
 .PHONY: checks scan-flush scan-flush-cases xprop xprop-cases check-resets check-resets-case clock-report
 checks: scan-flush xprop check-resets clock-report
 
-scan-flush: fce_link-eco despina_fce-eco
-	python3 scripts/scan_flush.py $(BUILD)/fce_link/eco.v --build $(BUILD)/scan
-	python3 scripts/scan_flush.py $(BUILD)/despina_fce/eco.v --partition $(BUILD)/fce_link/eco.v --build $(BUILD)/scan
+scan-flush: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
+	python3 scripts/scan_flush.py $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v --build $(BUILD)/scan
+	python3 scripts/scan_flush.py $(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).v --partition $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v --build $(BUILD)/scan
 
 # the flush must name a chain whose end was swapped with another's, and one whose scan enable was cut
-scan-flush-cases: fce_link-eco
-	python3 tests/cases/scan_break.py --mode swap $(BUILD)/fce_link/eco.v $(BUILD)/scan/fce_link_swap.v --build $(BUILD)/scan
+scan-flush-cases: fce_link-$(fce_link_LAST_STAGE)
+	python3 tests/cases/scan_break.py --mode swap $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v $(BUILD)/scan/fce_link_swap.v --build $(BUILD)/scan
 	python3 scripts/scan_flush.py $(BUILD)/scan/fce_link_swap.v --build $(BUILD)/scan > $(BUILD)/scan/fce_link_swap.txt; test $$? -eq 1
 	grep -E "^chain  3 .* MISS  ends at scan_out\[5\]" $(BUILD)/scan/fce_link_swap.txt
-	python3 tests/cases/scan_break.py --mode enable $(BUILD)/fce_link/eco.v $(BUILD)/scan/fce_link_enable.v --build $(BUILD)/scan
+	python3 tests/cases/scan_break.py --mode enable $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v $(BUILD)/scan/fce_link_enable.v --build $(BUILD)/scan
 	python3 scripts/scan_flush.py $(BUILD)/scan/fce_link_enable.v --build $(BUILD)/scan > $(BUILD)/scan/fce_link_enable.txt; test $$? -eq 1
 	grep -E "^chain  3 .* MISS .*bits wrong" $(BUILD)/scan/fce_link_enable.txt
 
@@ -157,55 +157,55 @@ check-resets-case:
 	$(MAKE) BUILD=$(BUILD)/reset_case despina_fce_RTL="$(filter-out rtl/top_resets.v,$(despina_fce_RTL)) tests/cases/top_resets_unretimed.v" despina_fce-synth
 	! NETLIST=$(BUILD)/reset_case/despina_fce/synth.v sta -no_splash -exit scripts/check_reset_paths.tcl
 
-clock-report: fce_link-eco despina_fce-eco
-	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/eco.odb SPEF=$(BUILD)/fce_link/eco.spef REPORT=$(BUILD)/fce_link/clock.rpt \
+clock-report: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
+	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb SPEF=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef REPORT=$(BUILD)/fce_link/clock.rpt \
 	  $(OPENROAD) scripts/clock_report.tcl
-	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb SPEF=$(BUILD)/despina_fce/eco.spef \
+	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb SPEF=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef \
 	  PARTITION_REPORT=$(BUILD)/fce_link/clock.rpt REPORT=$(BUILD)/despina_fce/clock.rpt $(OPENROAD) scripts/clock_report.tcl
 
 # every level from a clean checkout to GDS, the sign-off of each and the project's own checks; hours, outside CI
 .PHONY: signoff
 signoff: fce_link-gds fce_link-abstract despina_fce-gds
-	scripts/signoff.sh
+	FCE_LINK_LAST_STAGE=$(fce_link_LAST_STAGE) scripts/signoff.sh
 
 # the project's layout targets on the routed databases, and flat timing of the top with all eight partitions
 .PHONY: layout-checks layout-checks-cases flat-timing flat-timing-cases
-layout-checks: fce_link-eco despina_fce-eco
-	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/eco.odb $(OPENROAD) scripts/check_layout.tcl
-	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb $(OPENROAD) scripts/check_layout.tcl
+layout-checks: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
+	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb $(OPENROAD) scripts/check_layout.tcl
+	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb $(OPENROAD) scripts/check_layout.tcl
 
 # each must fail: SLVT cells over their share, a wire above the top layer, a wide channel, a spare cluster removed,
 # logic removed below the utilization target
-layout-checks-cases: fce_link-eco despina_fce-eco
+layout-checks-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	mkdir -p $(BUILD)/cases
-	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/slvt.odb $(OPENROAD) tests/cases/layout_slvt_share.tcl
+	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/slvt.odb $(OPENROAD) tests/cases/layout_slvt_share.tcl
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/slvt.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/slvt.txt; test $$? -eq 1
 	grep "^MISS *SLVT" $(BUILD)/cases/slvt.txt
-	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb OUTPUT=$(BUILD)/cases/stray.odb $(OPENROAD) tests/cases/layout_stray_wires.tcl
+	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/stray.odb $(OPENROAD) tests/cases/layout_stray_wires.tcl
 	LEVEL=despina_fce DATABASE=$(BUILD)/cases/stray.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/stray.txt; test $$? -eq 1
 	grep "^MISS" $(BUILD)/cases/stray.txt
-	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/eco.odb OUTPUT=$(BUILD)/cases/channel.odb $(OPENROAD) tests/cases/layout_wide_channel.tcl
+	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/channel.odb $(OPENROAD) tests/cases/layout_wide_channel.tcl
 	LEVEL=despina_fce DATABASE=$(BUILD)/cases/channel.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/channel.txt; test $$? -eq 1
 	grep "^MISS *channel" $(BUILD)/cases/channel.txt
-	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/spare.odb $(OPENROAD) tests/cases/layout_spare_removed.tcl
+	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/spare.odb $(OPENROAD) tests/cases/layout_spare_removed.tcl
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/spare.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/spare.txt; test $$? -eq 1
 	grep "^MISS *spare reach" $(BUILD)/cases/spare.txt
-	DATABASE=$(BUILD)/fce_link/eco.odb OUTPUT=$(BUILD)/cases/utilization.odb $(OPENROAD) tests/cases/layout_low_utilization.tcl
+	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/utilization.odb $(OPENROAD) tests/cases/layout_low_utilization.tcl
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/utilization.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/utilization.txt; test $$? -eq 1
 	grep "^MISS *utilization" $(BUILD)/cases/utilization.txt
 
-FLAT = TOP_NETLIST=$(BUILD)/despina_fce/eco.v LINK_NETLIST=$(BUILD)/fce_link/eco.v \
-  TOP_SPEF_SS=$(BUILD)/despina_fce/eco.spef LINK_SPEF_SS=$(BUILD)/fce_link/eco.spef \
-  TOP_SPEF_FF=$(BUILD)/despina_fce/eco.spef LINK_SPEF_FF=$(BUILD)/fce_link/eco.spef
-flat-timing: fce_link-eco despina_fce-eco
+FLAT = TOP_NETLIST=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).v LINK_NETLIST=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).v \
+  TOP_SPEF_SS=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_SS=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef \
+  TOP_SPEF_FF=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_FF=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef
+flat-timing: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	status=0; for run in func-SS shift-SS func-FF shift-FF; do \
 	  MODE=$${run%-*} CORNER=$${run#*-} $(FLAT) sta -no_splash -exit scripts/flat_timing.tcl \
 	    > $(BUILD)/flat_$$run.txt 2>&1 || status=1; tail -n 12 $(BUILD)/flat_$$run.txt; done; exit $$status
 
 # a partition SPEF cut short must fail, not pass on the nets that remain
-flat-timing-cases: fce_link-eco despina_fce-eco
+flat-timing-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	mkdir -p $(BUILD)/cases
-	tclsh tests/cases/flat_spef_truncated.tcl $(BUILD)/fce_link/eco.spef $(BUILD)/cases/link_truncated.spef
+	tclsh tests/cases/flat_spef_truncated.tcl $(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef $(BUILD)/cases/link_truncated.spef
 	MODE=func CORNER=SS $(FLAT) LINK_SPEF_SS=$(BUILD)/cases/link_truncated.spef sta -no_splash -exit scripts/flat_timing.tcl \
 	  > $(BUILD)/cases/flat_truncated.txt 2>&1; test $$? -eq 1
 	grep "^FAIL .*without parasitics" $(BUILD)/cases/flat_truncated.txt

@@ -15,7 +15,7 @@ run() {
 }
 
 # sign-off of the partition first, since the top's check 'levels' reads its report
-run "signoff fce_link" signoff run signoff/fce_link.toml
+run "signoff fce_link" signoff run signoff/fce_link.toml -D stage="${FCE_LINK_LAST_STAGE:-eco}"
 run "signoff despina_fce" signoff run signoff/despina_fce.toml
 
 run "scan flush" make scan-flush
