@@ -148,9 +148,12 @@ and C4 find no fault in this design, and their tests keep it that way.
      - medium
      - Saturation moves one stage earlier and the receive register copies it; its clock comes from an
        early branch with at most 250 ps of insertion; latency stays 24 cycles.
-     - flat timing and signoff of the top after the clock tree; **open**: in runs r08 and r12 the
-       receive registers sit on the balanced tree (about 700 ps and 930 ps of insertion at SS), and
-       the early branch is not built yet
+     - flat timing and signoff of the top after the clock tree; **open**: the receive registers sit
+       on the balanced tree (about 700 ps of insertion at SS in runs r08 and r15). A trial branch
+       (run r15) reached 292 to 309 ps at the clock tree stage and 342 to 404 ps on global routes,
+       from a clock pin 550 to 725 um away, and gained nothing against port budgets that count from
+       the tree's mean arrival. On the balanced tree the receive outputs met their budget with
+       106 ps to spare at that stage
    * - C6
      - The slot phase was taken from the first transmit valid and was not visible at the boundary, so a
        transmitter could not tell which cycles would be taken after a reset.

@@ -430,7 +430,10 @@ A reset of either pin also resets both sides of every crossing (the FIFO pointer
 and acknowledge flags). Each side leaves this reset only after it has seen the other side in reset
 and released. The core side waits until the configuration side's retimed reset has been low and
 high again, and the configuration side waits for the core side's release, so the pointers always
-restart together.
+restart together. Both clocks must therefore run at their stated frequencies from the fall of
+either reset pin until ``cfg_in_ready`` is high again. A reset that ends while ``clk_core`` is
+stopped leaves both sides of the crossings in reset until the next reset taken with both clocks
+running.
 
 A core reset (``rst_core_n`` alone):
 

@@ -153,3 +153,36 @@ fill, taps or macros.
      - 1
      - 3,302
      - r12_top_second_pass.rst
+   * - r13
+     - fce_link
+     - 38ac68c, eb17f82
+     - ECO stage stopped on DRT-1231; sign-off of r10's final stage
+     - +1.7 (sign-off)
+     - 0
+     - +4.7 ps (sign-off, FF)
+     - 0
+     - 0
+     - 8,936
+     - r13_fce_link_eco.rst
+   * - r14
+     - despina_fce
+     - 1a35b31, b5818a2
+     - ECO stage and GDS on the partition's final-stage views; sign-off
+     - -27.2 (sign-off)
+     - -99.5
+     - -9.4 ps (sign-off, SS)
+     - 0
+     - 1
+     - 3,302
+     - r14_top_eco.rst
+   * - r15
+     - despina_fce
+     - trial, not in the flow
+     - clock tree and global route with an early receive branch
+     - -0.3 (clock tree stage)
+     - -0.3
+     - +5.8 ps
+     - 0
+     - not routed
+     -
+     - r15_top_receive_branch.rst

@@ -187,16 +187,55 @@ if {$spef} {
 }
 
 # slack and TNS
+# The port budgets count from the mean clock arrival of the registers in the session, which here takes in the
+# partitions' own registers and lies about 85 ps ahead of the top's mean. Each level's sign-off judges its ports
+# against its own registers, so flat timing judges the paths between registers and macros, and reports port paths.
+set path_limit 20000
 foreach {side check} {max setup min hold} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  set figure [format "%s %s: worst slack %.1f ps, TNS %.1f ps" $mode $check $worst $total]
+  set worst ""
+  set total 0.0
+  set counted 0
+  set port_worst ""
+  set register_paths {}
+  set paths [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      if {$port_worst eq "" || $slack < $port_worst} {
+        set port_worst $slack
+      }
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {[llength $register_paths] < 5} {
+      lappend register_paths [format "%8.1f  %s -> %s" $slack $start $end]
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr counted
+    }
+  }
+  if {$worst eq ""} {
+    fail "$mode $check: no path between registers among the $path_limit worst endpoints"
+    continue
+  }
+  set scope [expr {[llength $paths] >= $path_limit ? "of the $path_limit worst endpoints" : "of all endpoints"}]
+  set figure [format "%s %s between registers: worst slack %.1f ps, TNS %.1f ps over %d endpoints %s" \
+    $mode $check $worst $total $counted $scope]
   if {$estimate} {
     puts "ESTIMATED $figure"
   } elseif {$worst < 0} {
     fail $figure
   } else {
     puts "PASS $figure"
+  }
+  puts [join $register_paths \n]
+  if {$port_worst ne ""} {
+    puts [format "info %s %s at ports, judged by each level's sign-off: worst slack %.1f ps" $mode $check $port_worst]
   }
 }
 
