@@ -194,9 +194,18 @@ layout-checks-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_L
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/utilization.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/utilization.txt; test $$? -eq 1
 	grep "^MISS *utilization" $(BUILD)/cases/utilization.txt
 
+# flat timing reads the flow's extraction of each level's last stage, or with FLAT_FROM=signoff the netlists and
+# per-corner extractions of the last sign-off runs
+SIGNOFF_OUT ?= $(BUILD)/signoff
+ifeq ($(FLAT_FROM),signoff)
+FLAT = TOP_NETLIST=$(SIGNOFF_OUT)/despina_fce/layout/final.v LINK_NETLIST=$(SIGNOFF_OUT)/fce_link/layout/final.v \
+  TOP_SPEF_SS=$(SIGNOFF_OUT)/despina_fce/parasitics/SS.spef LINK_SPEF_SS=$(SIGNOFF_OUT)/fce_link/parasitics/SS.spef \
+  TOP_SPEF_FF=$(SIGNOFF_OUT)/despina_fce/parasitics/FF.spef LINK_SPEF_FF=$(SIGNOFF_OUT)/fce_link/parasitics/FF.spef
+else
 FLAT = TOP_NETLIST=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).v LINK_NETLIST=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).v \
   TOP_SPEF_SS=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_SS=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef \
   TOP_SPEF_FF=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_FF=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef
+endif
 flat-timing: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	status=0; for run in func-SS shift-SS func-FF shift-FF; do \
 	  MODE=$${run%-*} CORNER=$${run#*-} $(FLAT) sta -no_splash -exit scripts/flat_timing.tcl \

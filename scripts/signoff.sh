@@ -23,7 +23,7 @@ run "four-state simulation" make xprop
 run "reset paths" make check-resets
 run "clock report" make clock-report
 run "layout checks" make layout-checks
-run "flat timing" make flat-timing
+run "flat timing" make flat-timing FLAT_FROM=signoff
 
 if [ ${#failed[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failed[@]}"
