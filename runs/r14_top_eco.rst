@@ -67,7 +67,9 @@ partition's GDS of its final stage (r13).
 Sign-off
 --------
 
-The full ``signoff run`` of this database (commit b5818a2) gave:
+The first full ``signoff run`` of this database (commit b5818a2) was killed by the kernel after
+33 minutes (``Out of memory: Killed process 16742 (python3)``, 14 GB resident), while four flat
+timing runs and a scan flush shared the machine. The checks that it had completed gave:
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +119,8 @@ extractions of both levels:
      - +4.2 ps
    * - func, FF
      - +263.2 ps
-     - -1.4 ps (5 endpoints)
+     - -1.4 ps (5 scan inputs inside ``u_link7``, the worst
+       ``u_interp.g_tap[3].next[0]/SI``)
    * - shift, SS
      - pass
      - +14.0 ps

@@ -83,8 +83,8 @@ Open:
 - The receive registers sit on the balanced tree (review case C5). A trial branch off the clock
   pin's net (r15) could not reach 250 ps from the west edge and gained nothing against port
   budgets that count from the tree's mean arrival.
-- Flat timing at FF finds hold 1.4 ps short inside the hierarchy on five endpoints, which the
-  partition alone passes with 4.7 ps.
+- Flat timing at FF finds hold 1.4 ps short on five scan inputs inside `u_link7`, which the
+  partition alone passes with 4.7 ps; the ECO stage's 15 ps hold margin is meant to cover that.
 - CI took 28 minutes at the last landing, against its 20-minute aim; the top's mutants take 29
   minutes on three cores.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
