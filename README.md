@@ -23,7 +23,7 @@ with its M6 wiring, the corner region and the notch.
 
 The design is **not signed off**. RTL is frozen (see the specification, *Outline at RTL freeze*).
 Both levels of the second pass went to GDS and through a full `signoff run`: the partition from
-its routed final stage (r10, signed off in r13), since its ECO stage stops on DRT-1231, and the
+its routed final stage (r10; its sign-off run is r13), since its ECO stage stops on DRT-1231, and the
 top from its ECO stage on that partition's views (r14). Each miss stands in signoff/pending with
 its figure. Figures rest on the kit's typical-only SRAM models, used at every corner with 10%
 derates, so SRAM timing, power and IR drop are estimates.
@@ -44,6 +44,7 @@ derates, so SRAM timing, power and IR drop are estimates.
 | clock slew | 60 ps at TT | fce_link 117.9 ps on 98 pins, top 250.7 ps on 108 pins, worst on spare flops | r13, r14 | **miss** |
 | receive registers' clock | early branch, at most 250 ps at SS | about 880 ps on the balanced tree; a trial branch reached 292 to 309 ps before routing and 342 to 404 ps after global routing | r14, r15 | **miss** (review case C5) |
 | IR drop, fce_link | 1.0% inside a partition | 0.96% at 72.7 mW | r13 | met |
+| IR drop, despina_fce | 2.0% at the top | 4.99% (VDD), 5.01% (VSS), worst over the upper row's partitions | r14 | **miss** |
 | insertion and skew | reported | fce_link 264 to 330 ps, skew 67 ps at SS; top registers 765 to 903 ps, partition registers 653 to 800 ps at SS | `scripts/clock_report.tcl`, r13, r14 | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 57,846 synthesized, 63,979 routed | r13 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.08% | r13 | met |
@@ -80,6 +81,8 @@ Open:
   clock insertion is 25 to 40 ps above the routed partition's, and its floorplan uses that stage's
   outline. Its registers reach 765 to 903 ps at SS and the partitions' 653 to 800 ps. Rebuilding
   the top from its clock tree stage on the routed partition's views is the next step.
+- The top's static IR drop is 5.0% on each rail against its 2.0% share, worst over the upper
+  row's partitions, with every M7 strap fed; its cause in the top grid is not yet analysed.
 - The receive registers sit on the balanced tree (review case C5). A trial branch off the clock
   pin's net (r15) could not reach 250 ps from the west edge and gained nothing against port
   budgets that count from the tree's mean arrival.
