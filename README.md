@@ -71,8 +71,8 @@ Open:
 - The partition's ECO stage stops on DRT-1231 at two scan inputs that it did not change, with
   their neighbours locked or free, and each retry costs about 40 minutes (r13). The partition of
   this pass is signed off from its final stage, without the ECO's hold margin, spare tie split and
-  slew repair. Its sign-off run fails on five slew pins, clock slew on spare flop clock pins and
-  its record of figures.
+  slew repair. Its sign-off run fails on five slew pins and on clock slew at spare flop clock
+  pins; runs/signoff.csv now holds its figures (written by `signoff run --record`).
 - The top misses setup by 27.2 ps on the last summer stage and hold by 9.4 ps on one scan input
   port, after an ECO stage whose repair on estimated wires had left -4.2 ps. A first ECO run with
   slew repair took setup to -452 ps, because the buffers that it added had no parasitics through
