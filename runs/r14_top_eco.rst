@@ -96,6 +96,28 @@ timing runs and a scan flush shared the machine. The checks that it had complete
        exceptions, sdc, structure, design, size
      - pass
 
+The second full run (configuration of commit 9ab9e3c, 12 cores) repeated every figure above and
+added the checks that the first had not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - crossings, equiv, rtl
+     - pass, with the configuration below
+   * - lvs, mutants, constrained, exceptions, sdc, corners, power
+     - pass; mutants: 27 of 30, survivors 15, 18 and 29 as before
+   * - routing
+     - one M4 spacing between ``u_summer2.result[28]`` and the notch's obstruction at (553.5, 247.7) um
+   * - ir
+     - 4.99% on VDD (31.4 mV, over ``u_link4``) and 5.01% on VSS (31.5 mV, over ``u_link2``), against
+       2.0%, with every M7 strap fed
+   * - macros
+     - the partition LEF differs from the one the top was placed with, on the obstructions
+
+Its DRC was still running over the top's GDS in windows when this record was written.
+
 The configuration now lists the crossings (the FIFO's Gray pointers, the status request and
 acknowledge, the crossing reset, the FIFO words, the status hold register and the held link number)
 and holds the partitions' scan inputs low for the comparison. A run of ``crossings`` and ``equiv``
