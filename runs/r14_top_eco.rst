@@ -116,7 +116,9 @@ added the checks that the first had not reached:
    * - macros
      - the partition LEF differs from the one the top was placed with, on the obstructions
 
-Its DRC was still running over the top's GDS in windows when this record was written.
+Its DRC passed (3 of 3, 706 windows over the merged GDS, two hours on 12 cores). The run's
+verdict was ``SIGNOFF FAIL despina_fce``: 22 checks passed; routing, ir and levels failed (their
+pending rows were written during the run); macros, slack, clocks, electrical and record are open.
 
 The configuration now lists the crossings (the FIFO's Gray pointers, the status request and
 acknowledge, the crossing reset, the FIFO words, the status hold register and the held link number)

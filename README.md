@@ -39,7 +39,7 @@ derates, so SRAM timing, power and IR drop are estimates.
 | timing, despina_fce | setup and hold not negative, SS and FF | setup -27.2 ps on 8 endpoints of the last summer stage (SS); hold -9.4 ps on one scan input port (SS) | sign-off r14, b5818a2 | **miss** |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | between registers: func SS setup -27.2 ps (the top's own paths), func FF hold -1.4 ps on 5 endpoints; shift passes | `scripts/flat_timing.tcl` on the sign-off extractions, r13 and r14 | **miss** |
 | router violations | 0 | fce_link 0; top 1 (M4 spacing to the notch's routing blockage, no drawn shape) | r10, r14 | met at the partition |
-| DRC, LVS, equivalence, gate-level simulation | clean | fce_link clean; top LVS, equivalence and gate-level simulation clean, DRC still running when this table was written | r13, r14 | met at the partition |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels | r13, r14 | met |
 | slew | Liberty limits | fce_link 5 pins up to 374 ps; top 66 pins up to 644 ps, against 320 ps | r13, r14 | **miss** |
 | clock slew | 60 ps at TT | fce_link 117.9 ps on 98 pins, top 250.7 ps on 108 pins, worst on spare flops | r13, r14 | **miss** |
 | receive registers' clock | early branch, at most 250 ps at SS | about 880 ps on the balanced tree; a trial branch reached 292 to 309 ps before routing and 342 to 404 ps after global routing | r14, r15 | **miss** (review case C5) |
