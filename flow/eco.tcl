@@ -151,6 +151,34 @@ foreach inst $changed {
     }
   }
 }
+# nets that the router left with violations
+set violations 0
+set drc_nets {}
+set report [open $level_dir/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+  foreach {token name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route_drc.rpt names net $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} {
+      dict set nets $name $net
+      dict set drc_nets $name 1
+    }
+  }
+}
+close $report
+if {$violations > 0 && [dict size $drc_nets] == 0} {
+  error "route_drc.rpt lists $violations violations but names no signal net"
+}
+puts "routed again, the router's violations left on them: [dict size $drc_nets] nets for $violations violations"
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -169,7 +197,7 @@ foreach net [$block getNets] {
   }
 }
 
-if {[llength $changed] > 0 || $lost > 0} {
+if {[llength $changed] > 0 || $lost > 0 || [dict size $drc_nets] > 0} {
   set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
   # The router can stop on a pin that has lost its access point (DRT-1231), on a net that the repair did not
   # touch. That net loses its wires as well, and the route is run again. The error carries only its number, so

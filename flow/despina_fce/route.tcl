@@ -28,7 +28,7 @@ set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0}
 set antenna_iterations 5
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
-# repair after global routing and in the ECO, and the router's iteration limit (its default)
+# repair after global routing and in the ECO
 # The trunk's trims and chains keep their tree-stage lengths on the global routes, and the repair works on the
 # routed clock as it is. Set again on the routes, the port registers' feeds came 79 and 62 ps off the mean once
 # their new wires were routed (r20). The chains set again ahead of the repair, inside the incremental routing,
@@ -41,7 +41,11 @@ set route_repair_before {flow/despina_fce/clock_reference.tcl}
 # top-level scan path, each buffer routed again incrementally, and had not ended after 25 minutes (r20) or an hour
 # (r18).
 set route_hold_margin 10
-set route_iterations 64
+
+# The router had 4 violations left from its 21st iteration and 3, all M3 spacing, from its 32nd to its 39th, at about
+# two minutes an iteration after its first two, which took 74 minutes (r23). It stops at its 30th, and the ECO stage
+# routes the nets that it names again.
+set route_iterations 30
 
 # constraints on parasitics
 # The port budgets count from the register nearest the registers' mean clock arrival, which the constraints choose
