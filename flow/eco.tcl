@@ -29,6 +29,73 @@ foreach net [$block getNets] {
   }
 }
 
+# clock delay chains trimmed to the extracted arrivals
+# The top's trunk feeds each partition column's own registers through a chain of delay buffers that the tree stage
+# set on estimated wires. On the extracted routes those registers came 78 to 83 ps (SS) and 63 to 65 ps (FF)
+# after the corner's registers, which hold the summers and most of the port registers (r24). Each chain loses the
+# number of its last stages that best closes that gap at both corners, since its stages are the only delay that can
+# leave without new cells.
+proc branch_mean {pattern property} {
+  global block
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match $pattern [[$clock getNet] getName]]} continue
+    set sum [expr {$sum + [get_property [sta::find_pin [$inst getName]/CLK] $property]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+set chains {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clktrunk_delay_(\d+)_(\d+)$} [$inst getName] -> key stage]} {
+    dict set chains $key [expr {max($stage, [expr {[dict exists $chains $key] ? [dict get $chains $key] : 0}])}]
+  }
+}
+set target_late [branch_mean *clk_core_corner* arrival_max_rise]
+set target_early [branch_mean *clk_core_corner* arrival_min_rise]
+set trimmed 0
+dict for {key stages} $chains {
+  set late [branch_mean *clk_core_column_${key}* arrival_max_rise]
+  set early [branch_mean *clk_core_column_${key}* arrival_min_rise]
+  if {$late eq "" || $target_late eq ""} continue
+  set first [sta::find_pin clktrunk_delay_${key}_1/A]
+  set last [sta::find_pin clktrunk_delay_${key}_${stages}/Y]
+  set stage_late [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / $stages}]
+  set stage_early [expr {([get_property $last arrival_min_rise] - [get_property $first arrival_min_rise]) / $stages}]
+  set gap_late [expr {$late - $target_late}]
+  set gap_early [expr {$early - $target_early}]
+  set best 0
+  set best_error [expr {max(abs($gap_late), abs($gap_early))}]
+  for {set count 1} {$count < $stages} {incr count} {
+    set error [expr {max(abs($gap_late - $count * $stage_late), abs($gap_early - $count * $stage_early))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  puts [format "clock chain %s: %d stages, registers %.1f ps (late) and %.1f ps (early) from the corner's, %d stages\
+    removed, %.1f ps left" $key $stages $gap_late $gap_early $best $best_error]
+  if {$best == 0} continue
+  set keep [$block findInst clktrunk_delay_${key}_[expr {$stages - $best}]]
+  set output [[[$block findInst clktrunk_delay_${key}_${stages}] findITerm Y] getNet]
+  [$keep findITerm Y] disconnect
+  for {set stage [expr {$stages - $best + 1}]} {$stage <= $stages} {incr stage} {
+    set inst [$block findInst clktrunk_delay_${key}_${stage}]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input
+  }
+  [$keep findITerm Y] connect $output
+  incr trimmed
+}
+if {$trimmed} {
+  read_sdc constraints/$level.func.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # threshold flavour swaps on the worst paths
 if {![info exists eco_repair]} {
   set eco_repair $route_repair
