@@ -1,3 +1,16 @@
+--- a/rtl/fce_link.v
++++ b/rtl/fce_link.v
+@@ -79,7 +79,9 @@
+   end
+ 
+   // slot sample, zero without a valid or before the sweep has ended
+-  reg        slot_start;
++  // The slot strobe keeps a register of its own. Merged, it went into lane 1's parity load register, where the
++  // A0 layout holds it in lane 0's, and the equivalence check compares the two register by register.
++  (* keep *) reg slot_start;
+   (* keep *) reg slot_valid;
+   reg [31:0] slot_data;
+ 
 --- a/rtl/link_lane.v
 +++ b/rtl/link_lane.v
 @@ -44,14 +44,20 @@
