@@ -56,8 +56,8 @@ With two lanes the change takes 8 cells in each partition.
 Gates as run
 ~~~~~~~~~~~~
 
-The partition's B0 stage (``flow/eco_b0.tcl``, run by hand on 4 threads, not through make) took these spare cells on the routed A0 database,
-each the nearest free one of its cell to the register and the loads that it serves. Every load of an
+The partition's B0 stage (``flow/eco_b0.tcl``, run by ``make fce_link-b0-gds``) took these spare cells on the routed
+A0 database, each the nearest free one of its cell to the register and the loads that it serves. Every load of an
 enable reads the register's inverted output, so each AND2 of the list is an OR2 of the two inverted
 outputs. Synthesis merged registers of equal next state into the kept ones: the pending and parity
 loads of both lanes share one D net, and their flops also carry the link's ``slot_start``. The
@@ -66,8 +66,8 @@ sample registers or parity, and every other load stays on its flop. The slot's v
 registered at the transmit port, 50 to 90 um from the lanes, where one small buffer drives it, so
 each lane takes it through a spare buffer of its own, which also feeds the moved input of the
 clock-gate enable's OR tree. Without these buffers the flag reached the OR2 inputs with a slew of
-365 ps, over the limit of 320 ps. The run used 10 cells and routed 32 nets again, 10 new and 22
-whose connections changed.
+365 ps, over the limit of 320 ps. The run used 10 cells and routed 34 nets again: 10 new, 22
+whose connections changed and 2 held nets that the router moved.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,21 @@ whose connections changed.
    * - ``spare14_35_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``u_lane0.parity_load AND slot_valid, inverted``
+
+The changed nets are routed in a session of their own, in which every other net keeps its wires as
+special wiring. The router keeps its wires clear of special wiring by the spacing tables, but not by
+the corner-to-corner rule of M2 and M3 (20 nm), so a first run left 7 corners of changed nets too
+close to held nets. Each round of the stage therefore checks the spliced wiring again in the edited
+database, where every net is a routed net, and a held net that a violation pairs with a changed
+net stays a routed net in the next round. The router then spaces from it by every rule and moves it
+only where no other way is left. The run took three rounds and 43 minutes on 8 threads. The check
+named 7 held nets after the first round and one more after the second, where a rerouted changed net
+came within 20 nm of another corner, and found nothing after the third. Of the 8 held nets that
+stayed routed nets, the router moved 2 (``_009680_`` and ``net4442``).
+
+The B0 synthesis that the equivalence check compares with this layout keeps ``slot_start`` as a
+register of its own. Merged, it went into lane 1's parity load register, where the A0 layout holds
+it in lane 0's.
 
 Change 2: sticky saturation flags in the status packet
 ------------------------------------------------------
