@@ -125,3 +125,21 @@ With the columns back at the corner's arrival (928 to 935 ps at SS), the worst s
 configuration side's status selection (``u_status.first_word[19]`` to
 ``u_status.selected_frame[12]``, -47.0 ps against its 813.8 ps datapath limit), which the flavour
 swaps then take to +3.6 ps.
+
+The ECO then added 6 hold buffers (hold -19.3 ps on ``return_data[247]/SI`` after the trims) and
+changed 15 cells besides 35 threshold swaps; no net lost its wires in the repair this time (112 did
+in a first ECO run without the trims, which was stopped). Its detailed route stopped once::
+
+   [ERROR DRT-1231] Pin column_wr_addr\[1\]$_DFFE_PP_/SE does not have access point
+   rerouting net7914 after: Pin column_wr_addr\[1\]$_DFFE_PP_/SE does not have access point
+
+``net7914`` is a scan enable net that the ECO did not touch, and the flop stands 120 um from every
+cell that the ECO changed. Run again, the route's first iteration took 31 minutes, as long as the
+full route's, and left 267 violations; from the 7th iteration on it held at 88 (M1 spacing 14,
+M2 spacing 22, M2 shorts 17, the rest on M3 to M6). It was still iterating when this record was
+written, so r24 has no ECO database, GDS, sign-off run or flat timing, and the ECO's figures above
+are the flow's own, before routing.
+
+Not done in this run: the post-route slew repair at the top (33 pins on the final extraction), the
+cause of the missing access point, and the cause of the 88 violations that the ECO's route left,
+which need its DRC report.

@@ -275,3 +275,26 @@ fill, taps or macros.
      - not finished
      -
      - r23_top_routed_views.rst
+   * - r24
+     - despina_fce
+     - 1bbbce1, facfb67
+     - on r21's ECO views: clock tree to detailed routing (30 iterations), final, ECO with the column
+       chains trimmed on the extraction
+     - -100.4 (flow, final); +3.6 after the ECO's trims and swaps, before its routing
+     - -3,368 (final)
+     - -15.2 ps (flow, final)
+     - 0
+     - 4 (router)
+     -
+     - r24_top_routed.rst
+   * - r25
+     - fce_link B0
+     - 039e6f8
+     - metal-only ECO of change 1 on r21, sign-off twice
+     - +8.11 (flow, ECO)
+     - 0
+     - +7.68 ps (flow, ECO)
+     -
+     - 0
+     - 9,147
+     - r25_fce_link_b0.rst

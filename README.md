@@ -24,11 +24,13 @@ with its M6 wiring, the corner region and the notch.
 The design is **not signed off**. RTL is frozen (see the specification, *Outline at RTL freeze*);
 the shaper's frame queue was rewritten since, for the reason given in run r17. The partition was
 built again from a clean checkout in r21, from synthesis to GDS, and through a full `signoff run`,
-which ended **SIGNOFF PASS** (commit 7862e37, flow of 15a56b7). The top was placed, clocked and globally routed on that
-partition (r22, r23), with a designed clock trunk, spare flops on chains of their own and port
-budgets counted from the routes; its detailed routing had not ended at this landing, so the top's
-latest routed database and sign-off are still those of r14, on r10's partition, and the new top
-grid was judged by sign-off's IR check alone (r16). Each miss stands in signoff/pending with its
+which ended **SIGNOFF PASS** (commit 7862e37, flow of 15a56b7). Its revision B0 passed every
+sign-off check but the record of its figures in r25. The top was routed on that partition in r24,
+with a designed clock trunk, spare flops on chains of their own and port budgets counted from the
+routes. On the final extraction its column branches came 78 to 83 ps late, and the ECO stage now
+trims them; that ECO and the top's sign-off had not ended at this landing, so the top's latest
+sign-off is still that of r14, on r10's partition, and the new top grid was judged by sign-off's IR
+check alone (r16). Each miss stands in signoff/pending with its
 figure. Figures rest on the kit's typical-only SRAM models, used at every corner with 10% derates,
 so SRAM timing, power and IR drop are estimates.
 
@@ -40,16 +42,16 @@ so SRAM timing, power and IR drop are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +9.7 ps | r21, r22 | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps | sign-off of r21, 7862e37 | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup -27.2 ps on 8 endpoints of the last summer stage (SS); hold -9.4 ps on one scan input port (SS) | sign-off r14, b5818a2 | **miss** |
+| timing, despina_fce | setup and hold not negative, SS and FF | r24 (flow's extraction, before the ECO): setup -100.4 ps (SS), hold -15.2 ps (FF), from column branches 78 to 83 ps late; sign-off r14: setup -27.2 ps, hold -9.4 ps | r24, 1bbbce1; sign-off r14, b5818a2 | **miss** |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | between registers: func SS setup -27.2 ps (the top's own paths), func FF hold -1.4 ps on 5 endpoints; shift passes | `scripts/flat_timing.tcl` on the sign-off extractions, r13 and r14; not run on r21's partition, which has no routed top | **miss** |
-| router violations | 0 | fce_link 0; top 1 (M4 spacing to the notch's routing blockage, no drawn shape) | r21, r14 | met at the partition |
+| router violations | 0 | fce_link 0, its B0 0; top 4 after 30 iterations (three M3 spacings to the notch's guard strips, one to a VDD strap), routed again by the ECO | r21, r25, r24 | met at the partition |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels | r21, r14 | met |
-| slew | Liberty limits | fce_link none over; top 66 pins up to 644 ps, against 320 ps | r21, r14 | met at the partition |
+| slew | Liberty limits | fce_link none over; top 33 pins up to 471 ps on the flow's extraction (r24), 66 up to 644 ps in sign-off (r14), against 320 ps | r21, r24, r14 | met at the partition |
 | clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 250.7 ps on 108 pins, on spare flops (none over 60 ps at the tree stage of r23) | r21, r14 | met at the partition, **miss** at the top |
 | port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top: receive registers 73 ps after the mean in r14, within 36.6 ps at the clock tree stage of r23 | r21, r14, r23 | met at the partition |
 | IR drop, fce_link | 1.0% inside a partition | 0.37% at 72.8 mW | r21 | met |
 | IR drop, despina_fce | 2.0% at the top | 4.99% (VDD), 5.01% (VSS) on r14's grid; 1.20% on the new grid with r14's cells | r14, r16 | met on the new grid by sign-off's IR check alone |
-| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 765 to 903 ps, partition registers 653 to 800 ps at SS | `scripts/clock_report.tcl`, r21, r14 | reported |
+| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 851.8 to 1,195.9 ps (mean 911.8 ps), partition registers 871.7 to 971.3 ps at SS before the ECO's trims | `scripts/clock_report.tcl`, r21, r24 (final) | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r21 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
@@ -78,24 +80,28 @@ Review case C5 is closed as no fault: port budgets count from the mean clock arr
 
 Open:
 
-- The top has not been routed on the partition of r21. Its clock tree and global routing were run
-  on the routed partition's views (r23): port register groups within 36.6 ps of the mean at the
-  tree stage, no clock pin over 60 ps at TT there, setup -12.5 ps and hold +10.7 ps on global
-  routes after the repair. Its detailed routing had not ended at this landing. On global routes the
-  trunk's east arm comes out 50 to 70 ps later than estimated (r22), and the trims and chains are
-  not set again there, since that stopped or undid the repair.
-- The top's setup (-27.2 ps), hold (-9.4 ps), slew (66 pins) and clock slew (108 pins) misses and
-  its one spacing to the notch blockage stand from r14, the last routed top. The flow now repairs
-  slew with margins before routing, feeds spare flops through chains of their own, counts the port
-  budgets from the routes and lines the notch with guard strips; none of that has reached a routed
-  top.
+- The top was routed on the partition of r21 (r24): setup -12.5 ps and hold +10.7 ps on global
+  routes after the repair, but -100.4 ps and -15.2 ps on the final extraction, because each M6
+  segment of the trunk's spine and west arm extracts 19 to 27 ps slower than the tree stage's
+  estimate, and the column branches pass more of them than the corner's. No per-layer correction
+  of the estimate reproduced the extraction (r24). The ECO stage now removes the last stages of each
+  column's delay chain on the extraction (3 of 10 or 11, 16 to 18 ps left), which took setup to
+  -47.0 ps before its repairs and +3.6 ps after its threshold swaps; its detailed route (31 minutes
+  for the first iteration, 267 violations) and the top's sign-off had not ended at this landing.
+- The top's sign-off misses (setup -27.2 ps, hold -9.4 ps, slew on 66 pins, clock slew on 108
+  pins, one spacing to the notch's blockage) stand from r14, the last top that sign-off judged. On
+  r24's final extraction 33 pins are over the slew limit (471 ps at worst, return-stage nets that
+  round the notch's corner), which the top's ECO does not repair, and the router left three M3
+  spacings to the notch's guard strips and one to a VDD strap, which the ECO routes again.
 - The top's hold repair after the tree adds about 2,000 buffers on its back-to-back scan hops, which
   read +17 to +19 ps of hold against the 22 ps margin.
-- Flat timing has not run on r21's partition, which has no routed top.
-- The partition's ECO routes again every net that a repair left without wires. `repair_timing`
-  dropped the wires of two nets around cells that it tried (r21), which is the likely cause of the
-  router's slow clean-up and DRT-1231 stops in earlier ECOs; no detailed route of an ECO has run
-  since, and revision B0's stages route on the same machinery.
+- Flat timing has not run on r21's partition, since the top routed on it (r24) has no ECO
+  database yet.
+- The ECO stage routes again every net that a repair left without wires (`repair_timing` dropped
+  the wires of two nets around cells that it tried in r21, and of 112 in the first of r24's two top ECO runs, none in the second) and every
+  net that the router's report names. The top's ECO route stopped once on DRT-1231 at
+  `column_wr_addr[1]/SE`, a scan enable net that the ECO did not touch, and ran again with that
+  net's wires destroyed; the cause of the missing access point is not found yet.
 - CI is projected at 21 to 26 minutes against its 20-minute aim; the partition's global placement
   (12 to 17 minutes, 10 of them in the resizer's first timing-driven pass) sets it.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
@@ -119,8 +125,13 @@ Open:
   found no decision in 900 s. No test kills either.
 - A reset that ends while `clk_core` is stopped leaves both sides of the crossings in reset until
   the next reset with both clocks running (the interface description, *Resets*).
-- Revision B0's databases, the layer XOR of B0 against A0 and release 1.0 wait for the A0 levels
-  to pass sign-off; the B0 partition was not built on r21 in this pass.
+- Revision B0 of the partition runs through make and passed every sign-off check but `record` in
+  r25, after two fixes: its patch keeps `slot_start` as a register of its own, as the RTL has it,
+  since synthesis had merged it into a different one of two equal registers than A0's netlist and
+  `equiv` failed 854 registers; and its routing step checks its wires beside the held nets as
+  routed nets, since the router had not seen 7 corner spacings to special wiring. Its stage now
+  takes three rounds, the limit it allows. The top's B0, the layer XOR and release 1.0 wait for the
+  top's A0 database.
 
 ## Building and testing
 
