@@ -133,8 +133,8 @@ in a first ECO run without the trims, which was stopped). Its detailed route sto
    [ERROR DRT-1231] Pin column_wr_addr\[1\]$_DFFE_PP_/SE does not have access point
    rerouting net7914 after: Pin column_wr_addr\[1\]$_DFFE_PP_/SE does not have access point
 
-``net7914`` is a scan enable net that the ECO did not touch, and the flop stands 120 um from every
-cell that the ECO changed. Run again, the route's first iteration took 31 minutes, as long as the
+``net7914`` is a scan enable net that the ECO did not touch; the flop stands at (202.3, 210.9) um,
+45 um from the nearest trimmed chain, and its neighbours were not looked at. Run again, the route's first iteration took 31 minutes, as long as the
 full route's, and left 267 violations; from the 7th iteration on it held at 88 (M1 spacing 14,
 M2 spacing 22, M2 shorts 17, the rest on M3 to M6). It was still iterating when this record was
 written, so r24 has no ECO database, GDS, sign-off run or flat timing, and the ECO's figures above
