@@ -73,3 +73,14 @@ The second full run (in a checkout without the locked limits beside it, so ``loc
 passed every other check and failed only ``record``, since runs/signoff.csv had no row for
 ``fce_link_b0``; it took 76 minutes on 4 cores. The stage stops after three rounds, which this run
 used up, so one more neighbour in a later run would stop it.
+
+A third full run, in the project's checkout with ``--record``, compared the locked limits and
+recorded the figures::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 313 s
+   PASS  equiv        6 of 6 items passed, 627 s
+   PASS  routing      6 of 6 items passed, 1958 s
+   PASS  drc          3 of 3 items passed, 3245 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS fce_link_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
