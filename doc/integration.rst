@@ -139,10 +139,9 @@ along the spine from the west-edge pin with a branch to each partition's clock p
 balanced to the partitions' own insertion.
 
 The insertion delays below are the clock arrival at the top's registers, with the mean that the
-port budgets count from. SS and FF come from the clock report (``scripts/clock_report.tcl``) and
-TT from the sign-off run, both on the top of run r14. That top was balanced to partition views of
-an earlier stage, so these figures are to be updated after the top is rebuilt on the routed
-partition's views.
+port budgets count from. SS and FF come from the clock report (``scripts/clock_report.tcl``) on the
+flow's extraction, and TT from the sign-off run, both on the top of run r24 after its ECO stage
+(r26). The sign-off run read the same means at SS and FF to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -156,52 +155,52 @@ partition's views.
      - run
    * - ``clk_core``
      - SS
-     - 765.1
-     - 806.5
-     - 902.5
-     - r14, clock report
+     - 852.0
+     - 886.0
+     - 1,122.6
+     - r24, clock report
    * - ``clk_core``
      - TT
      -
-     - 611.7
+     - 679.3
      -
-     - r14, sign-off run
+     - r26, sign-off run
    * - ``clk_core``
      - FF
-     - 468.8
-     - 503.3
-     - 588.2
-     - r14, clock report
+     - 535.5
+     - 557.8
+     - 702.2
+     - r24, clock report
    * - ``clk_cfg``
      - SS
-     - 150.1
-     - 161.2
-     - 189.6
-     - r14, clock report
+     - 158.8
+     - 171.8
+     - 187.1
+     - r24, clock report
    * - ``clk_cfg``
      - TT
      -
-     - 119.9
+     - 127.7
      -
-     - r14, sign-off run
+     - r26, sign-off run
    * - ``clk_cfg``
      - FF
-     - 85.6
-     - 97.2
-     - 120.0
-     - r14, clock report
+     - 90.2
+     - 103.7
+     - 116.1
+     - r24, clock report
 
-A chip register that launches into ``tx0_data``, for example, must therefore see its edge 806.5 ps
-after the same edge reaches the ``clk_core`` pin at SS, 611.7 ps after it at TT and 503.3 ps after
+A chip register that launches into ``tx0_data``, for example, must therefore see its edge 886.0 ps
+after the same edge reaches the ``clk_core`` pin at SS, 679.3 ps after it at TT and 557.8 ps after
 it at FF. The chip's balance has to be checked at each corner against that corner's figure,
-because the chip's own tree need not change in the same proportion as the block's.
+because the chip's own tree need not change in the same proportion as the block's. Every port
+register lies within 28.3 ps of the mean at SS, 22.6 ps at TT and 24.5 ps at FF (r26).
 
-Inside the block the partitions' flip-flops see ``clk_core`` at 652.7 to 800.1 ps at SS and 405.7
-to 535.8 ps at FF (r14). This is the arrival at each partition's clock pin plus the partition's
-mean insertion of 284.1 ps at SS, 210.5 ps at TT and 169.7 ps at FF (r13). The partition of r21
-has a mean insertion of 286.6 ps at SS and 171.5 ps at FF on its ECO's extraction (TT not
-measured), and the top has not yet been routed on it. The insertion matters only for timing across
-both levels, since no partition register is on a port path.
+Inside the block the partitions' flip-flops see ``clk_core`` at 871.7 to 971.3 ps at SS and 561.3
+to 621.6 ps at FF (r24). This is the arrival at each partition's clock pin plus the partition's
+mean insertion of 286.6 ps at SS and 171.5 ps at FF on the extraction of r21's ECO (TT not
+measured). The insertion matters only for timing across both levels, since no partition register
+is on a port path.
 
 Resets
 ------

@@ -298,3 +298,14 @@ fill, taps or macros.
      - 0
      - 9,147
      - r25_fce_link_b0.rst
+   * - r26
+     - despina_fce
+     - 1bbbce1, facfb67
+     - sign-off of r24's ECO database without the DRC deck and the function checks; flat timing
+     - +0.95 (sign-off, SS)
+     - 0
+     - +15.2 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off's rule check); 84 (router)
+     - 3,451
+     - r26_top_signoff.rst

@@ -31,6 +31,8 @@ name = "fce_link"
 lef = "$views/fce_link.lef"
 gds = "build/fce_link/final.gds"
 lib = { slow = "$views/fce_link_slow.lib", fast = "$views/fce_link_fast.lib", typical = "$views/fce_link_typical.lib" }
+# the partition's own sign-off run, for its power and its pass, wherever the top's run writes
+report = "build/signoff/fce_link/report.json"
 
 # The RTL ties each partition's scan inputs low, and the flow stitches them into the top's chains.
 [[inserted]]
