@@ -107,8 +107,9 @@ whose connections changed and 2 held nets that the router moved.
      - ``OR2x2_ASAP7_75t_L``
      - ``u_lane0.parity_load AND slot_valid, inverted``
 
-The changed nets are routed in a session of their own, in which every other net keeps its wires as
-special wiring. The router keeps its wires clear of special wiring by the spacing tables, but not by
+The changed nets are routed in sessions of their own, in which every other net keeps its wires as
+special wiring. Changed nets whose boxes overlap form a group, and each group is routed in a window
+of its own around its cells and pins, up to three groups side by side. The router keeps its wires clear of special wiring by the spacing tables, but not by
 the corner-to-corner rule of M2 and M3 (20 nm), so a first run left 7 corners of changed nets too
 close to held nets. Each round of the stage therefore checks the spliced wiring again in the edited
 database, where every net is a routed net, and a held net that a violation pairs with a changed

@@ -2,11 +2,7 @@ set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set scratch $level_dir/b0_scratch
 set step [expr {[info exists ::env(ECO_B0_STEP)] ? $::env(ECO_B0_STEP) : ""}]
-
-proc outside {box area} {
-  lassign $area x0 y0 x1 y1
-  return [expr {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1}]
-}
+source flow/eco_route.tcl
 
 proc register {name} {
   global registers
@@ -367,319 +363,6 @@ proc move_cone_input {name from sources} {
   }
 }
 
-# The routed nets come back from the routing step's DEF, path by path, as the DEF reader builds them.
-proc import_route {net text} {
-  global tech block
-  set start [string first "+ ROUTED " $text]
-  set text [string range $text [expr {$start + 9}] end]
-  regsub {\s\+ .*$} $text {} text
-  set tokens [regexp -all -inline {[^\s;]+} $text]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set index 0
-  set new_path 1
-  while {$index < [llength $tokens]} {
-    set token [lindex $tokens $index]
-    incr index
-    if {$new_path} {
-      $encoder newPath [$tech findLayer $token] ROUTED
-      set new_path 0
-    } elseif {$token eq "NEW"} {
-      set new_path 1
-    } elseif {$token eq "("} {
-      set values {}
-      while {[set value [lindex $tokens $index]] ne ")"} {
-        lappend values $value
-        incr index
-      }
-      incr index
-      lassign $values px py extension
-      set x [expr {$px eq "*" ? $x : $px}]
-      set y [expr {$py eq "*" ? $y : $py}]
-      $encoder addPoint $x $y {*}$extension
-    } elseif {$token eq "RECT"} {
-      $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
-      incr index 6
-    } elseif {[set via [$tech findVia $token]] ne "NULL"} {
-      $encoder addTechVia $via
-    } elseif {[set via [$block findVia $token]] ne "NULL"} {
-      $encoder addVia $via
-    } else {
-      error "eco: unread route token $token of net [$net getName]"
-    }
-  }
-  $encoder end
-}
-
-# The changed nets, and the held nets that the router moved, take their wires from the routing step's DEF. Held nets
-# that stayed routed nets and were not moved keep their wires.
-proc splice {} {
-  global block scratch
-  set stream [open $scratch.nets]
-  set changed {}
-  foreach name [split [string trim [read $stream]] \n] {
-    dict set changed $name [$block findNet $name]
-  }
-  close $stream
-  set stream [open $scratch.moved]
-  foreach name [split [string trim [read $stream]] \n] {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    dict set changed $name $net
-  }
-  close $stream
-
-  set stream [open $scratch.routed.def]
-  set inside 0
-  set entry ""
-  while {[gets $stream line] >= 0} {
-    if {!$inside} {
-      set inside [string match "NETS *" $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} break
-    append entry " " [string trim $line]
-    if {![string match *\; [string trim $line]]} continue
-    if {[string first "+ ROUTED " $entry] >= 0} {
-      regexp {^\s*-\s+(\S+)} $entry -> name
-      if {[dict exists $changed $name]} {
-        import_route [dict get $changed $name] $entry
-      } elseif {$name ni $::env(ECO_B0_NEAR)} {
-        error "eco: the routing step routed $name, which is not a changed net"
-      }
-    }
-    set entry ""
-  }
-  close $stream
-  set open_nets {}
-  foreach net [dict values $changed] {
-    if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend open_nets [$net getName]
-    }
-  }
-  if {[llength $open_nets]} {
-    error "eco: nets left without wires: $open_nets"
-  }
-  return $changed
-}
-
-proc wire_shapes {net} {
-  set shapes {}
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set walk [odb::dbWirePathItr]
-  $walk begin [$net getWire]
-  while {[$walk getNextPath $path]} {
-    while {[$walk getNextShape $shape]} {
-      set piece [$shape cget -shape]
-      lappend shapes [list [$piece isVia] [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-# routing step
-# Every net that keeps its wiring is made special, with its shapes as special wires, so the router can only route
-# around it. The router works through the whole die in every pass and holds a pass's workers at once, so the die is
-# cut down to a window around the changed nets' cells. Cells across the window's edge stay whole, and fillers go,
-# since their only shapes are the rails, which the grid's own followpins repeat.
-if {$step eq "route"} {
-  source flow/libs.tcl
-  source flow/$level/layout.tcl
-  source flow/$level/route.tcl
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
-    read_lef $lef
-  }
-  read_def $scratch.def
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-
-  set stream [open $scratch.nets]
-  set changed {}
-  foreach name [split [string trim [read $stream]] \n] {
-    dict set changed $name 1
-  }
-  close $stream
-
-  # window
-  set margin [expr {round(15 * $dbu)}]
-  set die [$block getDieArea]
-  set x0 [$die xMax]
-  set y0 [$die yMax]
-  set x1 [$die xMin]
-  set y1 [$die yMin]
-  foreach name [dict keys $changed] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set x0 [expr {min($x0, [$box xMin] - $margin)}]
-      set y0 [expr {min($y0, [$box yMin] - $margin)}]
-      set x1 [expr {max($x1, [$box xMax] + $margin)}]
-      set y1 [expr {max($y1, [$box yMax] + $margin)}]
-    }
-  }
-  set window [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] [expr {min($x1, [$die xMax])}] \
-    [expr {min($y1, [$die yMax])}]]
-  foreach inst [$block getInsts] {
-    if {[outside [$inst getBBox] $window] || [string match FILLER* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    if {[outside [$bterm getBBox] $window]} {
-      odb::dbBTerm_destroy $bterm
-    }
-  }
-
-  # The global router crashed on a routing blockage that reached past the die, so each is cut to the window.
-  lassign $window x0 y0 x1 y1
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    set clipped [list [expr {max($x0, [$box xMin])}] [expr {max($y0, [$box yMin])}] [expr {min($x1, [$box xMax])}] \
-      [expr {min($y1, [$box yMax])}]]
-    odb::dbObstruction_destroy $obstruction
-    if {![outside $box $window]} {
-      odb::dbObstruction_create $block $layer {*}$clipped
-    }
-  }
-  $block setDieArea [odb::new_Rect {*}$window]
-  puts [format "eco: routing window %.1f x %.1f um" [expr {($x1 - $x0) / double($dbu)}] \
-    [expr {($y1 - $y0) / double($dbu)}]]
-
-  # held nets
-  # Nets that the check of an earlier round found too close to a changed net stay routed nets with their wires, so
-  # that the router spaces from them by every rule. It moves one only where a violation leaves it no other way.
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set held 0
-  set near {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    if {[$net getName] in $::env(ECO_B0_NEAR)} {
-      dict set near [$net getName] [wire_shapes $net]
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set special [odb::dbSWire_create $net ROUTED]
-      set walk [odb::dbWirePathItr]
-      $walk begin $wire
-      while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $shape]} {
-          set piece [$shape cget -shape]
-          if {[outside $piece $window]} continue
-          if {[$piece isVia]} {
-            set via [$piece getTechVia]
-            if {$via eq "NULL"} {
-              set via [$piece getVia]
-            }
-            odb::dbSBox_create $special $via {*}[$piece getViaXY] NONE
-          } else {
-            set layer [$piece getTechLayer]
-            odb::dbSBox_create $special $layer [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax] NONE
-          }
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-  }
-  puts "eco: $held nets held, [dict size $near] kept as routed nets, [dict size $changed] nets to route"
-
-  set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -allow_congestion
-  detailed_route -output_drc $scratch.drc -droute_end_iter $route_iterations -verbose 1
-  write_def $scratch.routed.def
-  set moved {}
-  dict for {name shapes} $near {
-    if {[wire_shapes [$block findNet $name]] ne $shapes} {
-      lappend moved $name
-    }
-  }
-  set stream [open $scratch.moved w]
-  puts $stream [join $moved \n]
-  close $stream
-
-  # With cells standing out of the die, the session's teardown failed with a double free and then hung, after its
-  # results were written. The session therefore ends itself at once.
-  exec kill -KILL [pid]
-}
-
-# check step
-# The router's checker lets a changed net's corner pass a special shape closer than the corner-to-corner rule of M2
-# and M3 allows (20 nm), though it finds the same corner beside a routed net. The spliced wiring is therefore checked
-# again in the edited database, where every net is a routed net. A held net that a violation pairs with a changed net
-# stays a routed net in the next round.
-if {$step eq "check"} {
-  read_db $scratch.odb
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set changed [splice]
-
-  # The checker holds a whole window in memory at once (36 GB for 100 um square), so it runs over windows of 20 um
-  # that the changed wiring touches. It reads every cell and guide again for each window, so the guides and the
-  # fillers go first.
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set size [expr {round(20 * $dbu)}]
-  set margin [expr {round(0.2 * $dbu)}]
-  set windows {}
-  foreach net [dict values $changed] {
-    if {[$net getWire] eq "NULL"} continue
-    foreach piece [wire_shapes $net] {
-      lassign $piece via px0 py0 px1 py1
-      for {set wx [expr {($px0 - $margin) / $size}]} {$wx <= ($px1 + $margin) / $size} {incr wx} {
-        for {set wy [expr {($py0 - $margin) / $size}]} {$wy <= ($py1 + $margin) / $size} {incr wy} {
-          dict set windows $wx,$wy 1
-        }
-      }
-    }
-  }
-  set report ""
-  foreach key [dict keys $windows] {
-    lassign [split $key ,] wx wy
-    drt::check_drc -box [list [expr {$wx * $size}] [expr {$wy * $size}] [expr {($wx + 1) * $size}] \
-      [expr {($wy + 1) * $size}]] -output_file $scratch.check
-    set stream [open $scratch.check]
-    append report [read $stream]
-    close $stream
-  }
-  set found {}
-  set violations 0
-  foreach {all type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} \
-    $report] {
-    set names [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-    if {![llength [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]]} continue
-    puts "eco: check: $type, $names, $box"
-    incr violations
-    foreach name $names {
-      if {![dict exists $changed $name]} {
-        dict set found $name 1
-      }
-    }
-  }
-  puts "eco: check: $violations violations at the changed nets in [dict size $windows] windows of 20 um"
-  set stream [open $scratch.near w]
-  puts $stream [join [dict keys $found] \n]
-  close $stream
-  exit
-}
-
 # edit step
 if {$step eq "edit"} {
   read_db $::env(A0_DATABASE)
@@ -733,9 +416,8 @@ if {$step eq "edit"} {
   }
   write_db $scratch.odb
   write_def $scratch.def
-  set stream [open $scratch.nets w]
-  puts $stream [join [lsort [dict keys $changed]] \n]
-  close $stream
+  write_list $scratch.nets [lsort [dict keys $changed]]
+  write_groups [lsort [dict keys $changed]]
   exit
 }
 
@@ -744,33 +426,21 @@ if {$step eq "edit"} {
 set unreachable {}
 set near {}
 for {set round 1} {1} {incr round} {
-  file delete -force $scratch.drc $scratch.routed.def $scratch.moved $scratch.near
-  foreach step {edit route check} {
-    set failed [catch {
-      exec env ECO_B0_STEP=$step ECO_B0_UNREACHABLE=$unreachable ECO_B0_NEAR=$near openroad -exit -no_splash \
-        -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-    } message]
-    set ended [expr {[lindex $::errorCode 0] eq "CHILDKILLED" && [lindex $::errorCode 2] eq "SIGKILL"}]
-    if {$failed && ($step ne "route" || !$ended)} {
-      error "eco: the $step step failed: $message"
-    }
+  if {[catch {
+    exec env ECO_B0_STEP=edit ECO_B0_UNREACHABLE=$unreachable openroad -exit -no_splash -no_init \
+      -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  } message]} {
+    error "eco: the edit step failed: $message"
   }
+  lassign [route_round flow/eco_route.tcl $near [ord::thread_count]] report found
 
-  set stream [open $scratch.gates]
-  set gates [split [string trim [read $stream]] \n]
-  close $stream
-  set stream [open $scratch.drc]
-  set report [read $stream]
-  close $stream
+  set gates [read_list $scratch.gates]
   set violations [regexp -all {violation type} $report]
-  set stream [open $scratch.near]
-  set found [split [string trim [read $stream]] \n]
-  close $stream
   puts "eco: round $round, $violations route violations, [llength $found] held nets too close to the changed nets"
   if {!$violations && ![llength $found]} break
   if {$round == 3} {
-    error "eco: the changed nets routed with $violations violations, listed in $scratch.drc, and beside held nets\
-      that the check names: $found"
+    error "eco: the changed nets routed with $violations violations, listed in $scratch.part*.drc, and beside held\
+      nets that the check names: $found"
   }
   if {$violations} {
     set blocked {}
@@ -781,7 +451,7 @@ for {set round 1} {1} {incr round} {
       }
     }
     if {![llength $blocked]} {
-      error "eco: the changed nets routed with $violations violations, listed in $scratch.drc"
+      error "eco: the changed nets routed with $violations violations, listed in $scratch.part*.drc"
     }
     puts "eco: passing over $blocked"
     lappend unreachable {*}$blocked
@@ -803,11 +473,11 @@ read_sdc constraints/$level.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set ::env(ECO_B0_NEAR) $near
-set changed [splice]
-set stream [open $scratch.moved]
-set moved [split [string trim [read $stream]] \n]
-close $stream
+set changed [splice $near]
+set moved {}
+foreach path [glob -nocomplain $scratch.part*.moved] {
+  lappend moved {*}[lmap name [read_list $path] {expr {$name eq "" ? [continue] : $name}}]
+}
 puts "eco: [llength $near] held nets kept as routed nets: $near"
 puts "eco: [dict size $changed] nets changed and routed again, [llength $moved] of them held nets that the router moved"
 
