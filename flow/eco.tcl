@@ -128,149 +128,6 @@ if {$eco_repair} {
   }
 }
 
-# drivers of slew misses resized on the extracted wires
-# The top's long nets along the spine read up to 650 ps of slew at SS on the extraction (r24), where the global
-# routes' estimate had passed them. A new buffer would have no parasitics until the next extraction (EST-0027), so
-# each driver takes a larger cell of its own function and flavour instead, the smallest that meets the target, and
-# its nets are routed again with the other changed cells'.
-# The target is 20 ps inside the library's limit of 320 ps, for the difference between this extraction and sign-off's.
-if {![info exists eco_slew_target]} {
-  set eco_slew_target [expr {$level eq "despina_fce" ? 300 : ""}]
-}
-proc net_slew {net} {
-  set worst 0
-  foreach iterm [$net getITerms] {
-    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if {$slew ne ""} {
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
-proc larger_masters {master} {
-  global dont_use
-  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base drive flavour]} {
-    return {}
-  }
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set found {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach candidate [$library getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name]} continue
-      if {[$candidate getWidth] <= [$master getWidth]} continue
-      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
-      set barred 0
-      foreach pattern $dont_use {
-        if {$pattern ne "SDF*" && [string match $pattern $name]} {
-          set barred 1
-        }
-      }
-      if {!$barred} {
-        lappend found [list [$candidate getWidth] $name]
-      }
-    }
-  }
-  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
-}
-if {$eco_slew_target ne ""} {
-  for {set round 1} {$round <= 2} {incr round} {
-    set missed {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
-      if {[net_slew $net] > $eco_slew_target} {
-        lappend missed $net
-      }
-    }
-    puts "slew over [format %.0f $eco_slew_target] ps, round $round: [llength $missed] nets"
-    foreach net $missed {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
-        puts "slew: [$net getName] has no driver that can be resized"
-        continue
-      }
-      set master [$driver getMaster]
-      set best [$master getName]
-      set best_slew [net_slew $net]
-      set start_slew $best_slew
-      foreach candidate [larger_masters $master] {
-        replace_cell [$driver getName] $candidate
-        set slew [net_slew $net]
-        if {$slew < $best_slew} {
-          set best $candidate
-          set best_slew $slew
-        }
-        if {$slew <= $eco_slew_target} break
-      }
-      replace_cell [$driver getName] $best
-      puts [format "slew: %s from %s, %.0f ps, to %s, %.0f ps" [$net getName] [$master getName] $start_slew $best \
-        $best_slew]
-    }
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-# clock leaves whose registers near the clock slew limit
-# Sign-off limits the slew at the registers' clock pins to 60 ps at TT, a corner that this stage does not time. Those
-# pins read 1.18 times their TT slew at SS (r24), so a leaf buffer whose registers pass the SS target takes the SLVT
-# flavour of its cell, which keeps its footprint and wires, and a larger cell only where that is not enough. The
-# trunk keeps its cells, since its delay chains are set to them.
-proc register_clock_slew {net} {
-  set worst ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/CLK] slew_max]
-    if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-if {![info exists eco_clock_slew_target]} {
-  set eco_clock_slew_target [expr {$level eq "despina_fce" ? 68 : ""}]
-}
-if {$eco_clock_slew_target ne ""} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set start_slew [register_clock_slew $net]
-    if {$start_slew eq "" || $start_slew <= $eco_clock_slew_target} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName]]} {
-      puts "clock slew: [$net getName] has no buffer that can be changed"
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_SL fastest
-    set candidates [concat [list $fastest] [larger_masters [[ord::get_db] findMaster $fastest]]]
-    set best $master
-    set best_slew $start_slew
-    foreach candidate $candidates {
-      replace_cell [$driver getName] $candidate
-      set slew [register_clock_slew $net]
-      if {$slew < $best_slew} {
-        set best $candidate
-        set best_slew $slew
-      }
-      if {$slew <= $eco_clock_slew_target} break
-    }
-    replace_cell [$driver getName] $best
-    puts [format "clock slew: %s from %s, %.1f ps, to %s, %.1f ps" [$net getName] $master $start_slew $best $best_slew]
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
 # repair on the extracted parasitics; only the cells that it adds or changes may move
 remove_fillers
 foreach inst [$block getInsts] {
@@ -409,15 +266,12 @@ foreach net [$block getNets] {
 
 if {[llength $changed] > 0 || $lost > 0 || [dict size $drc_nets] > 0} {
   set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-  # The route stops at the level's iteration count, since the top's ECO route of r24 stood at 84 to 88 violations
-  # from its 28th iteration to its 64th.
   # The router can stop on a pin that has lost its access point (DRT-1231), on a net that the repair did not
   # touch. That net loses its wires as well, and the route is run again. The error carries only its number, so
   # the pin is read from the router's own lines.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} \
-      message]
+    set failed [catch {detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
