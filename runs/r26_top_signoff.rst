@@ -76,6 +76,17 @@ reset pins of all eight partitions through three buffers, over nets of 175 to 21
 same endpoints. The fix belongs in the top's synthesis: each partition's reset register must stay
 a register of its own beside its partition, which needs the top to be built again from synthesis.
 
+Project checks
+--------------
+
+On the same ECO database, ``scripts/scan_flush.py`` shifted every chain of the top with the
+partitions' netlists (16 ``clk_core`` chains of 4,007 or 4,008 flops and the ``clk_cfg`` chain of
+465, all PASS, in 1,103 s), and ``scripts/check_layout.tcl`` passed all its targets: channels at
+most 11.664 um, SLVT 14.59%, nothing above M7 or in the notch, spare area 2.74% with every point
+within 22.3 um of a cluster, and spare flops within 23.2 um (``clk_core``) and 20.6 um
+(``clk_cfg``) of every register. The kit's DRC deck was started on the GDS with 6 threads and
+stopped after 35 of its 706 windows, because it could not end beside the next ECO's route.
+
 Fixes that followed
 -------------------
 

@@ -309,3 +309,15 @@ fill, taps or macros.
      - 0 (sign-off's rule check); 84 (router)
      - 3,451
      - r26_top_signoff.rst
+   * - r27
+     - despina_fce
+     - 92d23c9
+     - ECO stage on r24's final database with slew resizes and clock leaves to SLVT (76 cells), route
+       of the whole top; reverted
+     - +3.61 (flow, ECO)
+     -
+     - +14.67 ps (flow, ECO)
+     - 0
+     - 675 (router)
+     -
+     - r27_top_eco.rst

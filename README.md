@@ -27,10 +27,11 @@ built again from a clean checkout in r21, from synthesis to GDS, and through a f
 which ended **SIGNOFF PASS** (commit 7862e37, flow of 15a56b7). Its revision B0, built from
 spare cells by the metal-only ECO, gave **SIGNOFF PASS** with its figures recorded (r25). The top was routed on that partition in r24,
 with a designed clock trunk, spare flops on chains of their own and port budgets counted from the
-routes. On the final extraction its column branches came 78 to 83 ps late, and the ECO stage now
-trims them; that ECO and the top's sign-off had not ended at this landing, so the top's latest
-sign-off is still that of r14, on r10's partition, and the new top grid was judged by sign-off's IR
-check alone (r16). Each miss stands in signoff/pending with its
+routes, and its ECO stage trimmed the column branches' delay chains on the extraction. Sign-off
+judged that ECO database in r26 with every check but the DRC deck and the function checks: setup,
+hold, port skew, routing rules, LVS and the partition's LEF pass, and slew (31 pins) and clock slew
+(16 pins at TT) miss. Flat timing fails by 69.7 ps on the reset of three partitions, whose eight
+registers synthesis merged into one. Each miss stands in signoff/pending with its
 figure. Figures rest on the kit's typical-only SRAM models, used at every corner with 10% derates,
 so SRAM timing, power and IR drop are estimates.
 
@@ -42,24 +43,24 @@ so SRAM timing, power and IR drop are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +9.7 ps | r21, r22 | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps | sign-off of r21, 7862e37 | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | r24 (flow's extraction, before the ECO): setup -100.4 ps (SS), hold -15.2 ps (FF), from column branches 78 to 83 ps late; sign-off r14: setup -27.2 ps, hold -9.4 ps | r24, 1bbbce1; sign-off r14, b5818a2 | **miss** |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | between registers: func SS setup -27.2 ps (the top's own paths), func FF hold -1.4 ps on 5 endpoints; shift passes | `scripts/flat_timing.tcl` on the sign-off extractions, r13 and r14; not run on r21's partition, which has no routed top | **miss** |
-| router violations | 0 | fce_link 0, its B0 0; top 4 after 30 iterations (three M3 spacings to the notch's guard strips, one to a VDD strap), routed again by the ECO | r21, r25, r24 | met at the partition |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels | r21, r14 | met |
-| slew | Liberty limits | fce_link none over; top 33 pins up to 471 ps on the flow's extraction (r24), 66 up to 644 ps in sign-off (r14), against 320 ps | r21, r24, r14 | met at the partition |
-| clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 250.7 ps on 108 pins, on spare flops (none over 60 ps at the tree stage of r23) | r21, r14 | met at the partition, **miss** at the top |
-| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top: receive registers 73 ps after the mean in r14, within 36.6 ps at the clock tree stage of r23 | r21, r14, r23 | met at the partition |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +0.95 ps (SS), hold +15.2 ps (FF), both modes, after the ECO's chain trims (r24's final extraction read -100.4 ps and -15.2 ps before them) | sign-off r26 of r24's ECO, 1bbbce1 | met |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | func SS setup -69.7 ps on 3 endpoints (the merged reset register `link_rst_n[0]` to lane 1's reset register in `u_link1`, `u_link0`, `u_link7`); hold +18.3 ps (SS), +20.1 ps (FF); shift passes | `scripts/flat_timing.tcl` on r26's sign-off extraction of the top and r21's partition | **miss** |
+| router violations | 0 | fce_link 0, its B0 0; top 4 after 30 iterations, and 84 after the ECO's route of the whole top, which sign-off's own rule check does not find (0 violations, 0 shorts) | r21, r25, r24, r26 | met at the partition |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels in r21 and r14; the top routed in r24 passes LVS and equivalence (r26), and the DRC deck has not judged it | r21, r14, r26 | met at the partition |
+| slew | Liberty limits | fce_link none over; top 31 pins at SS up to 472 ps and 7 at FF up to 321.7 ps, against 320 ps | r21, r26 | met at the partition |
+| clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 62.6 ps on 16 of 2,983 pins, behind two leaf buffers of 20 registers | r21, r26 | met at the partition, **miss** at the top |
+| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 28.3 ps (SS), 22.6 ps (TT), 24.5 ps (FF) | r21, r26 | met |
 | IR drop, fce_link | 1.0% inside a partition | 0.37% at 72.8 mW | r21 | met |
-| IR drop, despina_fce | 2.0% at the top | 4.99% (VDD), 5.01% (VSS) on r14's grid; 1.20% on the new grid with r14's cells | r14, r16 | met on the new grid by sign-off's IR check alone |
-| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 851.8 to 1,195.9 ps (mean 911.8 ps), partition registers 871.7 to 971.3 ps at SS before the ECO's trims | `scripts/clock_report.tcl`, r21, r24 (final) | reported |
+| IR drop, despina_fce | 2.0% at the top | 1.20% on the new grid with r14's cells and power; r26's run on the routed top read 0.54% but counted none of the partitions' power | r16, r26 | estimate, not yet read with the partitions' power on a routed top |
+| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 852.0 to 1,122.6 ps (mean 886.0 ps), partition registers 871.7 to 971.3 ps at SS after the ECO's trims | `scripts/clock_report.tcl`, r21, r24 (ECO) | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r21 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.85% (fce_link), 15.42% (top) | r21, r14 | met |
-| routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r17, r14 | met |
-| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.84%, 22.3 um, 23.6 um (`clk_core`) and 23.1 um (`clk_cfg`) | r21, r14 | met |
-| channels | at most 12 um | 11.664 um | r14 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r21, r14 | met |
+| SLVT share | at most 28% of cells | 8.85% (fce_link), 14.59% (top) | r21, r24 (ECO) | met |
+| routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r17, r24 (ECO) | met |
+| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.74%, 22.3 um, 23.2 um (`clk_core`) and 20.6 um (`clk_cfg`) | r21, r24 (ECO) | met |
+| channels | at most 12 um | 11.664 um | r24 (ECO) | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r21, r26 | met |
 | coverage | 90% of lines and branches | fce_link passes (r21), 99.3% / 98.9% (top) | signoff `coverage`, r21, r14 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | fce_link passes in r21's sign-off; top 27 of 30 | signoff `mutants`, r21, r14 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -80,30 +81,35 @@ Review case C5 is closed as no fault: port budgets count from the mean clock arr
 
 Open:
 
-- The top was routed on the partition of r21 (r24): setup -12.5 ps and hold +10.7 ps on global
-  routes after the repair, but -100.4 ps and -15.2 ps on the final extraction, because each M6
-  segment of the trunk's spine and west arm extracts 19 to 27 ps slower than the tree stage's
-  estimate, and the column branches pass more of them than the corner's. No per-layer correction
-  of the estimate reproduced the extraction (r24). The ECO stage now removes the last stages of each
-  column's delay chain on the extraction (3 of 10 or 11, 16 to 18 ps left), which took setup to
-  -47.0 ps before its repairs and +3.6 ps after its threshold swaps; its detailed route (31 minutes
-  for the first iteration, 267 violations) and the top's sign-off had not ended at this landing.
-- The top's sign-off misses (setup -27.2 ps, hold -9.4 ps, slew on 66 pins, clock slew on 108
-  pins, one spacing to the notch's blockage) stand from r14, the last top that sign-off judged. On
-  r24's final extraction 33 pins are over the slew limit (471 ps at worst, return-stage nets that
-  round the notch's corner), which the top's ECO does not repair, and the router left three M3
-  spacings to the notch's guard strips and one to a VDD strap, which the ECO routes again.
+- The top routed in r24 passes sign-off's timing, port skew, routing rules and LVS after its ECO
+  (r26), but 31 pins miss the slew limit at SS, on long nets of the spine and the strip around the
+  notch's corner, and 16 register clock pins miss the clock slew limit at TT behind two leaf
+  buffers. The cause of the slew misses is the estimate at global route: M6 extracts about 38%
+  more capacitance per um than the platform's figure, so the repair there passed nets that the
+  extraction puts over. Resizing 76 drivers and clock leaves in the ECO stage met the limit on
+  all but one pin, but the route of the whole top around the moved cells stood at 675 violations
+  (r27), so that stage went back to r24's; slew is to be repaired at global route, on estimates
+  that match the extraction, in the top's next build.
+- Flat timing fails by 69.7 ps at SS on the reset of three partitions (r26): synthesis merged the
+  eight `link_rst_n` registers into one, which drives all eight partitions' reset pins over nets of
+  175 to 219 um. Each must keep a register of its own beside its partition, which needs the top
+  to be built again from synthesis.
+- The DRC deck has not judged the top since r14; a run on r24's ECO GDS was stopped after 35 of its
+  706 windows, for lack of cores beside the ECO's route.
+- The IR check of r26 counted none of the partitions' power, because the run wrote its results
+  outside build/signoff, where the tool looks for a block's own run. The top's configuration now
+  names the partition's report.
+- The ECO stage of the top routes the whole top again (up to 30 iterations), which moves nets that
+  it did not change and left 84 router violations in r24. Routing only the changed nets with every
+  other net held, as revision B0 does, left 873 to 4,409 violations at the top (r27).
 - The top's hold repair after the tree adds about 2,000 buffers on its back-to-back scan hops, which
   read +17 to +19 ps of hold against the 22 ps margin.
-- Flat timing has not run on r21's partition, since the top routed on it (r24) has no ECO
-  database yet.
-- The ECO stage routes again every net that a repair left without wires (`repair_timing` dropped
-  the wires of two nets around cells that it tried in r21, and of 112 in the first of r24's two top ECO runs, none in the second) and every
-  net that the router's report names. The top's ECO route stopped once on DRT-1231 at
-  `column_wr_addr[1]/SE`, a scan enable net that the ECO did not touch, and ran again with that
-  net's wires destroyed; the cause of the missing access point is not found yet.
-- CI is projected at 21 to 26 minutes against its 20-minute aim; the partition's global placement
-  (12 to 17 minutes, 10 of them in the resizer's first timing-driven pass) sets it.
+- The top's ECO route stopped once on DRT-1231 at `column_wr_addr[1]/SE` (r24), a scan enable net
+  that the ECO did not touch, and ran again with that net's wires destroyed; the cause of the
+  missing access point is not found yet.
+- CI took 1,236 s (20.6 minutes) at the last landing against its 20-minute aim; the partition's
+  global placement (12 to 17 minutes, 10 of them in the resizer's first timing-driven pass) sets
+  it.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
