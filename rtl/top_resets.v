@@ -8,7 +8,7 @@ module top_resets (
   output wire       core_cross_rst_n,
   output wire       cfg_cross_rst_n,
   output wire       core_cross_seen_n,
-  output reg  [7:0] link_rst_n,
+  output wire [7:0] link_rst_n,
   output wire       return_rst_n
 );
 
@@ -113,10 +113,22 @@ module top_resets (
   end
 
   // partition resets, same depth for every link
+  // Each link keeps a reset register of its own, so that it can stand beside its partition. Merged into one, the
+  // eight drove all partitions' reset pins over 175 to 219 um and missed setup by 69.7 ps in flat timing (r26).
   always @(posedge clk_core) begin
     link_rst_stage_n <= core_rst_n;
-    link_rst_n <= {8{link_rst_stage_n}};
   end
+
+  genvar link;
+  generate
+    for (link = 0; link < 8; link = link + 1) begin : g_link_reset
+      (* keep *) reg link_rst_q;
+      always @(posedge clk_core) begin
+        link_rst_q <= link_rst_stage_n;
+      end
+      assign link_rst_n[link] = link_rst_q;
+    end
+  endgenerate
 
   // The partitions see the core reset two cycles late, so a short pulse would let a valid that was
   // in flight before it reach the ports. The return and summer stages therefore stay in reset until
