@@ -58,6 +58,11 @@ proc load_stage {name} {
   global level level_dir stage_corners clock_estimate_layer
   read_db $level_dir/$name.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # M6 as the extraction reads it on the spine's long wires, with 17% more resistance and 38% more capacitance per
+  # um than the platform's figure (r24). At that figure the repair after global routing passed nets that the
+  # extraction put up to 470 ps over the slew limit.
+  set_layer_rc -layer M6 -resistance 1.39E-02 -capacitance 2.43E-01
   if {[file exists $level_dir/$name.spef]} {
     foreach corner $stage_corners {
       read_spef -corner [dict get {SS slow TT typical FF fast} $corner] $level_dir/$name.spef
