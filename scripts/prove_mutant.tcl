@@ -5,7 +5,9 @@
 # property instead proves that this wire of the changed scope is never high. A mutant file may also give
 # rules, a module named rules whose inputs are ports of the scope and whose output kept is low in a cycle
 # that breaks a rule of the specification, with rules_clock, the clock port that samples them. A
-# difference then counts only while every rule has held at every earlier edge.
+# difference then counts only while every rule has held at every earlier edge. A property that carries
+# its own invariant may set conflicts, the SAT conflict limit of each signal in the register
+# correspondence (ABC's default is 1,000).
 yosys -import
 
 proc fail {reason} {
@@ -22,6 +24,7 @@ set property ""
 set rules ""
 set rules_clock ""
 set seconds 1800
+set conflicts 1000
 if {[info exists ::env(PROOF_SECONDS)]} {
   set seconds $::env(PROOF_SECONDS)
 }
@@ -199,7 +202,7 @@ set result [run_abc $build/bmc.log 400 "read_aiger $build/miter.aig; strash; bmc
 if {[regexp {(Output [0-9]+ of miter [^\n]* was asserted in frame [0-9]+)} $result match line]} {
   fail "$name: $line"
 }
-set result [run_abc $build/abc.log [expr {$seconds + 60}] "read_aiger $build/miter.aig; strash; scorr; print_stats; dprove -v -T $seconds"]
+set result [run_abc $build/abc.log [expr {$seconds + 60}] "read_aiger $build/miter.aig; strash; scorr -C $conflicts; print_stats; dprove -v -T $seconds"]
 if {[regexp {Networks are equivalent} $result] || [regexp {network has no latches[^\n]*\nUNSATISFIABLE} $result]} {
   puts "MUTANT PROVED: $name"
   exit 0

@@ -119,10 +119,14 @@ Open:
   pending spectrum write held back by a cycle. It is equivalent by reasoning, because the next
   enable reloads the seed, every tap's first frame after it rewrites its history before reading
   it, and writes reach a link at most once in 8 cycles. The proof compares memory pins, so it
-  cannot show this. 107 (queue entry 0 loaded in every cycle) is equivalent by reasoning, because
-  every request finds the shaper idle (a frame takes 2,172 cycles, requests come at least 2,560
-  apart and the first comes long after the eight frames of an enable). A proof under those rules
-  found no decision in 900 s. No test kills either.
+  cannot show this, and no test kills it. 107 (queue entry 0 loaded in every cycle) is proved
+  equivalent in 27 s under the enable rule, requests at least 2,560 cycles apart and a first
+  request more than 20,480 cycles after the start. Its property compares entry 0 only where
+  `begin_frame` reads it, together with an invariant that ties the cycles counted since the start
+  or the last request to the shaper's remaining work (2,176 cycles a frame), so every request
+  finds the shaper idle. The register correspondence accepts that invariant only with a
+  higher SAT conflict limit than ABC's default. A bad input whose entry the start does not set
+  fails under the same property in the first frame.
 - A reset that ends while `clk_core` is stopped leaves both sides of the crossings in reset until
   the next reset with both clocks running (the interface description, *Resets*).
 - Revision B0 of the partition runs through make and gave SIGNOFF PASS in r25, after two fixes: its patch keeps `slot_start` as a register of its own, as the RTL has it,
