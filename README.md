@@ -115,18 +115,24 @@ Open:
   stage held high) are proved equivalent by `scripts/prove_mutants.sh`, 97 under the enable and
   request-order rules and 21 under slot strobes at least five cycles apart with `scan_en` low.
   4 (the shaper's read strobes in the cycle after a disable) gives the strobes of one more step in
-  that cycle: a read of the shaper's memories, a noise call or an overlap-history write, and a
-  pending spectrum write held back by a cycle. It is equivalent by reasoning, because the next
-  enable reloads the seed, every tap's first frame after it rewrites its history before reading
-  it, and writes reach a link at most once in 8 cycles. The proof compares memory pins, so it
-  cannot show this, and no test kills it. 107 (queue entry 0 loaded in every cycle) is proved
-  equivalent in 27 s under the enable rule, requests at least 2,560 cycles apart and a first
-  request more than 20,480 cycles after the start. Its property compares entry 0 only where
-  `begin_frame` reads it, together with an invariant that ties the cycles counted since the start
-  or the last request to the shaper's remaining work (2,176 cycles a frame), so every request
-  finds the shaper idle. The register correspondence accepts that invariant only with a
-  higher SAT conflict limit than ABC's default. A bad input whose entry the start does not set
-  fails under the same property in the first frame.
+  that cycle, and is proved equivalent in 32 to 55 s. A flag beside each register, memory output and
+  pending spectrum commit that this step can reach marks where the changed shaper may differ, and an
+  invariant confines the flags to the disabled period and to the first frame of the next enable,
+  before each register is loaded again, and the flag of a history word to the time before its tap's
+  first frame rewrites it. The rules are the enable rule, an enable that changes only at slot
+  starts, spectrum writes at least 8 cycles apart and at least 3 cycles from a change of the enable,
+  and no memory sweep while the link is enabled, which a second proof shows for the whole partition
+  (588 to 773 s). The write spacing is needed, because a spectrum write that reaches the shaper in
+  the first disabled cycle, followed by a core reset in the next, is committed by the RTL and
+  dropped by the changed shaper. A bad input that also calls the noise source in the last steps of
+  pass 0 fails under the same property, and one whose enable does not wait for the sweep fails the
+  second proof. 107 (queue entry 0 loaded in every cycle) is proved equivalent in 26 to 34 s under
+  the enable rule, requests at least 2,560 cycles apart and a first request more than 20,480 cycles
+  after the start. Its property compares entry 0 only where `begin_frame` reads it, together with an
+  invariant that ties the cycles counted since the start or the last request to the shaper's
+  remaining work (2,176 cycles a frame), so every request finds the shaper idle. The register
+  correspondence accepts both invariants only with a higher SAT conflict limit than ABC's default. A
+  bad input whose entry the start does not set fails under the same property in the first frame.
 - A reset that ends while `clk_core` is stopped leaves both sides of the crossings in reset until
   the next reset with both clocks running (the interface description, *Resets*).
 - Revision B0 of the partition runs through make and gave SIGNOFF PASS in r25, after two fixes: its patch keeps `slot_start` as a register of its own, as the RTL has it,
