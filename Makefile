@@ -51,7 +51,7 @@ $(1)-report: $(1)-detail
 $(1)-cts: $(1)-detail
 	$(STAGE) $(1) cts detail openroad flow/cts.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_CLOCK_SCRIPTS) $$($(1)_VIEWS)
 $(1)-groute: $(1)-cts
-	$(STAGE) $(1) groute cts openroad flow/groute.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_CLOCK_SCRIPTS)
+	$(STAGE) $(1) groute cts openroad flow/groute.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_CLOCK_SCRIPTS) $$($(1)_ROUTE_SCRIPTS)
 $(1)-route: $(1)-groute
 	$(STAGE) $(1) route groute openroad flow/route.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
 $(1)-final: $(1)-route
@@ -89,9 +89,10 @@ despina_fce-floorplan: fce_link-abstract
 # The floorplan and placement key on the partition's outline and pins; its timing views enter the key from the
 # clock tree on, where its insertion delay, with its clock report, shapes the top's tree.
 despina_fce_EXTRA = $(BUILD)/fce_link/fce_link.lef
-despina_fce_CLOCK_SCRIPTS = flow/despina_fce/clock_trunk.tcl flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_balance.tcl \
-  flow/despina_fce/clock_reference.tcl \
+despina_fce_CLOCK_SCRIPTS = flow/despina_fce/larger_cells.tcl flow/despina_fce/clock_wires.tcl flow/despina_fce/clock_trunk.tcl flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_balance.tcl \
+  flow/despina_fce/clock_leaves.tcl flow/despina_fce/clock_reference.tcl \
   flow/despina_fce/clock_ports.tcl
+despina_fce_ROUTE_SCRIPTS = flow/despina_fce/route_slew.tcl
 despina_fce_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/fce_link/fce_link_$(corner).lib) $(BUILD)/fce_link/clock.rpt
 
 # CI: the partition through global placement, held to its constraints, macros, supply and floorplan targets

@@ -47,6 +47,28 @@ if {$route_repair} {
   global_connect
 }
 
+# further rounds on the routes that the repair changed
+# A repaired net is routed again at the end of the round, often longer than the repair assumed, so a level may
+# repair its design again on those routes.
+if {![info exists route_repair_rounds]} {
+  set route_repair_rounds 1
+}
+for {set round 2} {$round <= $route_repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  puts "repair round $round"
+  report_check_types -max_slew -max_capacitance -violators
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  if {[info exists route_repair_after]} {
+    foreach script $route_repair_after {
+      source $script
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $level_dir/congestion_repaired.rpt -allow_congestion
+  global_connect
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -6,15 +6,20 @@
 # The tree is built on M7's resistance, 12.5 ohm/um, but global routing put parts of its long branches on M3 to M5
 # (19 to 36 ohm/um). Setup of +2.6 ps and hold of +2.0 ps after the tree read -157 and -125 ps on those routes, and
 # -63 and -92 ps with the clock held to M6 and M7, whose resistance the estimate matches.
+# The trunk runs along the spine on M6 and the branches rise on M7, and M6 extracts at 38% more capacitance per um
+# than M7 (r24). Built on M7's figure alone, the tree put the strips' registers 95 ps after the corner's on the
+# global routes, so the tree is built and balanced on each direction's own layer (clock_wires.tcl).
 set clock_estimate_layer M7
+set clock_estimate_layers {M6 M7}
 set clock_layers M6-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tree_options {}
-set clock_tree_before {flow/despina_fce/clock_trunk.tcl}
-set clock_tree_after {flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_balance.tcl flow/despina_fce/clock_ports.tcl}
+set clock_tree_before {flow/despina_fce/clock_wires.tcl flow/despina_fce/clock_trunk.tcl}
+set clock_tree_after {flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_leaves.tcl flow/despina_fce/clock_balance.tcl
+  flow/despina_fce/clock_ports.tcl}
 
 # hold: repaired at the fast corner with a margin for the change from estimated to extracted wires, and for the
 # few ps that a partition's hold reads worse in flat timing than alone
@@ -37,6 +42,12 @@ set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 set route_repair 1
 set route_repair_before {flow/despina_fce/clock_reference.tcl}
 
+# Slew: 31 pins of r24 passed the limit on the extraction, up to 472 ps, behind small drivers on long nets of the
+# spine and the strip, where the estimate at global route had passed them (r26). A second round repairs the nets
+# that the first routed again, and each round sizes up the drivers that repair_design leaves over its target.
+set route_repair_after {flow/despina_fce/route_slew.tcl}
+set route_repair_rounds 2
+
 # On the global routes the hold margin covers only the step to extracted wires. At 22 ps the repair took every
 # top-level scan path, each buffer routed again incrementally, and had not ended after 25 minutes (r20) or an hour
 # (r18).
@@ -55,7 +66,7 @@ set route_iterations 30
 # The global-route stage therefore reads them without the tree's reference first, and again on the routes'
 # parasitics ahead of its repair (clock_reference.tcl). The ECO stage reads them on the final extraction.
 proc load_stage {name} {
-  global level level_dir stage_corners clock_estimate_layer
+  global level level_dir stage_corners clock_estimate_layers
   read_db $level_dir/$name.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -68,7 +79,7 @@ proc load_stage {name} {
       read_spef -corner [dict get {SS slow TT typical FF fast} $corner] $level_dir/$name.spef
     }
   } else {
-    set_wire_rc -clock -layer $clock_estimate_layer
+    set_wire_rc -clock -layers $clock_estimate_layers
     estimate_parasitics -placement
   }
   if {$::env(STAGE) eq "groute"} {
