@@ -61,6 +61,7 @@ so SRAM timing, power and IR drop are estimates.
 | spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.74%, 22.3 um, 23.2 um (`clk_core`) and 20.6 um (`clk_cfg`) | r21, r24 (ECO) | met |
 | channels | at most 12 um | 11.664 um | r24 (ECO) | met |
 | scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r21, r26 | met |
+| CI time | about 20 minutes | 918 s (15.3 min) from a clean clone, beside the top's detailed route on 8 threads; the top's function checks (916 s) set it | `.ci/run`, r28 | met |
 | coverage | 90% of lines and branches | fce_link passes (r21), 99.3% / 98.9% (top) | signoff `coverage`, r21, r14 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | fce_link passes in r21's sign-off; top 27 of 30 | signoff `mutants`, r21, r14 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -107,9 +108,6 @@ Open:
 - The top's ECO route stopped once on DRT-1231 at `column_wr_addr[1]/SE` (r24), a scan enable net
   that the ECO did not touch, and ran again with that net's wires destroyed; the cause of the
   missing access point is not found yet.
-- CI took 1,236 s (20.6 minutes) at the last landing against its 20-minute aim; the partition's
-  global placement (12 to 17 minutes, 10 of them in the resizer's first timing-driven pass) sets
-  it.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
