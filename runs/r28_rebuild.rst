@@ -96,3 +96,84 @@ CI
 (15.3 minutes), while the top's detailed route ran beside it on 8 threads. Its longest steps were
 the top's lock, design, bench, coverage and mutants (916 s) and the partition's flow through global
 placement (714 s, 12.5 to 17.2 minutes on the previous machine).
+
+The build itself ran on the partition's routed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - placement, from floorplan to detail
+     - 7.4
+     - setup +32.6 ps
+   * - clock tree and repair
+     - 3.6
+     - clock leaves ``clknet_leaf_23_clk_cfg`` (73.3 ps at SS) and ``clknet_leaf_24_clk_cfg`` (86.6 ps)
+       to BUFx10 and BUFx24 SLVT (61.2 and 63.1 ps); setup +7.6 ps, hold +10.5 ps, 31 hold buffers
+   * - global route and two repair rounds
+     - 47.4
+     - see below
+   * - detailed route
+     - 56.6 (13.0 GB)
+     - 9 violations after the 30th iteration
+   * - final
+     - 1.1
+     - setup -42.13 ps (TNS -202 ps), hold -16.31 ps; 23 pins over the slew limit, 474.6 ps at worst
+
+Global route. On the routes, with the port budgets' reference chosen, setup read -94.8 ps and
+hold -12.9 ps. The first round's repair buffered 154 nets and resized 96 cells for slew (198
+violations), met setup (+0.98 ps) and hold (+10.39 ps, 34 buffers), and the new step then sized up
+the drivers of 86 nets still over 256 ps, 28 of them the inverters that drive the partitions'
+write bus (``column_wr_data[256]`` to ``[293]``, INVx2 to INVx4, 276 to 509 ps, to INVx13 at most).
+Routed again at the end of the round, the repaired nets read 22 pins over the limit (543 ps at
+worst) and the second round repaired them, but once its own nets were routed again the stage
+ended at setup -113.5 ps, TNS -885.8 ps, hold +2.19 ps, and 23 pins over the limit. The rounds do
+not converge, because each round's new routes are longer than the estimate that its repair used.
+
+The partitions' input pins have no slew limit in their timing views, so ``repair_design`` leaves
+the write bus's inverters alone and sign-off does not judge those pins either; the new step reads
+them, and INVx13 still leaves ``column_wr_data[258]`` and ``[265]`` near 430 ps on the routes.
+
+Clock on the routes. A global route of the saved database, read with the same estimates, puts the
+strip's registers about 75 ps after the corner's (strip_731: 1,063 ps against 991 ps at SS), and
+the receive port groups ``rx2`` and ``rx3`` at 1,063 and 1,082 ps. The east arm's nets read more
+on the routes than on the tree's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - wire capacitance, tree estimate
+     - wire capacitance, global route
+     - stage delay, tree estimate
+     - stage delay, global route
+   * - ``clktrunk_east_2_net`` (drop down the channel)
+     - 40.6 fF
+     - 54.0 fF
+     - 41.1 ps
+     - 40.1 ps
+   * - ``clktrunk_east_3_net`` (node to the east taps and the strip's chains)
+     - 56.7 fF
+     - 65.2 fF
+     - 105.1 ps
+     - 155.8 ps
+
+The columns were not off: on the final extraction the ECO stage found every column's registers
+within 17 ps of the corner's and trimmed no chain (r24 trimmed all three, by 78 to 83 ps).
+
+A trial set the chains again on the global routes, outside the incremental routing: the taps of
+the two eastern partitions read 670.9 and 691.8 ps against 628.9 to 648.6 ps for the others, so
+the balance lengthened every other trim and root by one to three stages. The repair that followed
+stopped with EST-0104, as the chains set inside the incremental routing had in r22, so this way is
+closed as well; balancing the tree on global-route parasitics belongs in the tree stage itself.
+
+ECO stage. On the final extraction no column chain needed trimming. 30 threshold swaps on the worst
+paths took setup from -42.1 to -29.3 ps, the setup repair resized 19 cells (+0.098 ps), and the
+hold repair left ``u_ingress.edge0_data[6]`` at -9.47 ps with 17 buffers (RSZ-0064). The detailed
+route of the whole top then stopped on DRT-1231 at ``u_summer0.product_sum_i[16]$_DFF_P_/D``, a
+net that the stage had not marked as changed, started again with that net's wires destroyed, and
+stood at 129 violations (spacing on M1 to M3, 13 shorts) from its 3rd iteration to its 6th, where
+the final stage had left 9. It was stopped there, and sign-off judged the final stage
+(``-D stage=final``).

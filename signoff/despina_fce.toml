@@ -4,10 +4,12 @@ patience = 4
 
 [vars]
 views = "build/fce_link"
+# the flow's last stage; a run on an earlier routed stage names it with -D stage=final
+stage = "eco"
 
 [files]
 synth = "build/despina_fce/synth.v"
-odb = "build/despina_fce/eco.odb"
+odb = "build/despina_fce/$stage.odb"
 gds = "build/despina_fce/final.gds"
 
 [[mode]]
