@@ -177,3 +177,77 @@ net that the stage had not marked as changed, started again with that net's wire
 stood at 129 violations (spacing on M1 to M3, 13 shorts) from its 3rd iteration to its 6th, where
 the final stage had left 9. It was stopped there, and sign-off judged the final stage
 (``-D stage=final``).
+
+Sign-off of the top's final stage
+---------------------------------
+
+``signoff run signoff/despina_fce.toml -D stage=final`` (8 workers, out build/signoff/despina_fce_final):
+
+::
+
+   FAIL  slack        29 of 36 items passed, 665 s
+           fail setup/func/SS: -0.042128 ns (at least 0), u_summer3.product_sum_q[15]$_DFF_P_/QN to u_summer3.result[1]$_SDFF_PN0_/D; 16 of 6712 endpoints miss
+           fail hold/func/SS: -0.004806 ns (at least 0), u_return6.stage_data[25]$_DFF_P_/QN to return_data[217]$_DFF_P_/D; 2 of 6702 endpoints miss
+   FAIL  clocks       12 of 16 items passed, 848 s
+           fail port_skew/func/SS/clk_core: 0.075925 ns (at most 0.04069), u_return6.stage_data[23]$_DFF_P_/CLK at 0.8339, mean 0.9099; 2 of 215 port registers over
+           fail slew/func/TT: 83.708 ps (at most 60), u_status.acknowledge_sync$_DFF_P_/CLK; 2 of 2990 pins over
+   OPEN  electrical   7 of 13 items passed, 664 s
+           fail slew/func/SS: 23 pins over; worst _18575_/A 0.4746 ns (at most 0.32)
+   FAIL  routing      5 of 6 items passed, 1158 s
+           fail rules/Metal_Spacing/M3: 9 in .../routing/violations.txt: VDD and rx3_data[16] at 705.809 208.187 um, net3602 and obstruction at 553.725 208.380 um, ...
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  lvs          7 of 7 items passed, 984 s
+
+IR drop read 1.20% on VDD and on VSS (7.59 mV) at 593 mW, the partitions' power included, against
+the top's 2.0%. Equivalence, crossings, power, coverage, the RTL and gate-level benches, mutants,
+parasitics, grid, corners, macros, constraints, exceptions, placement and the SDC checks passed.
+
+Project checks on the final stage: scan flush passed on all 17 chains of the top and the 8 of the
+partition, the four-state simulation and the reset-path check passed, and every layout target
+passed (top: SLVT 17.16%, nothing above M7 or in the notch, spares 2.70% with every point within
+22.3 um of a cluster, spare flops within 22.9 um on ``clk_core`` and 21.4 um on ``clk_cfg``,
+channels at most 11.664 um). Flat timing on the flow's final extraction:
+
+::
+
+   FAIL func setup between registers: worst slack -149.1 ps, TNS -419.1 ps over 19 endpoints
+     -149.1  column_wr_data[288]$_DFFE_PP_/QN -> u_link7/cfg_data_in[32]$_DFFE_PP_/D
+      -42.1  u_summer3.product_sum_q[15]$_DFF_P_/QN -> u_summer3.result[1]$_SDFF_PN0_/D
+   FAIL func hold between registers: worst slack -4.8 ps (SS), -5.2 ps (FF) over 2 endpoints
+   PASS shift setup between registers (SS and FF)
+
+The partitions' resets, which failed by 69.7 ps in r26, no longer appear. The write bus's worst
+path ends in ``u_link7``, the partition farthest east, behind an inverter that the global-route
+step had sized up to INVx13 and whose net still read about 430 ps at the partition's pin, which
+carries no slew limit in the partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26 (r24's ECO database)
+     - r28 (final stage)
+   * - setup, SS
+     - +0.95 ps
+     - -42.1 ps
+   * - hold
+     - +15.2 ps (FF)
+     - -4.8 ps (SS)
+   * - port skew, SS
+     - 28.3 ps
+     - 75.9 ps on 2 registers
+   * - slew pins over, SS
+     - 31 (472 ps)
+     - 23 (474.6 ps)
+   * - clock slew pins over, TT
+     - 16 (62.6 ps)
+     - 2 (83.7 ps)
+   * - IR drop
+     - 0.54%, without the partitions' power
+     - 1.20% with it
+   * - flat timing, func SS setup
+     - -69.7 ps (merged reset)
+     - -149.1 ps (write bus into u_link7)
+   * - hold buffers after the tree
+     - 2,098
+     - 31

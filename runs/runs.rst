@@ -321,3 +321,26 @@ fill, taps or macros.
      - 675 (router)
      -
      - r27_top_eco.rst
+   * - r28
+     - fce_link, A0 and B0
+     - 154c941
+     - rebuilt from a clean checkout on a new machine, sign-off of both configurations
+     - +8.11 (flow, ECO)
+     - 0
+     - +9.29 ps (flow, ECO)
+     - 0
+     - 0
+     - 9,147
+     - r28_rebuild.rst
+   * - r28
+     - despina_fce
+     - 154c941, 5a6708c
+     - rebuilt with kept reset registers, the tree on each direction's layer, two repair rounds at
+       global route; ECO route stopped at 129 violations; sign-off of the final stage
+     - -42.13 (sign-off, final)
+     - -202 (flow, final)
+     - -4.8 ps (sign-off, SS)
+     - 0
+     - 9 (router)
+     - 3,498
+     - r28_rebuild.rst

@@ -16,24 +16,25 @@ east edges, the four 128x64 macros at the north, signal wiring on M2 to M5.
 
 ![despina_fce routed](runs/despina_fce_routed.png)
 
-The routed top (run r14, 830 x 417 um, ECO stage): eight partitions, the spine between the rows
+The routed top (run r28, 830 x 417 um, final stage): eight partitions, the spine between the rows
 with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
 The design is **not signed off**. RTL is frozen (see the specification, *Outline at RTL freeze*);
-the shaper's frame queue was rewritten since, for the reason given in run r17. The partition was
-built again from a clean checkout in r21, from synthesis to GDS, and through a full `signoff run`,
-which ended **SIGNOFF PASS** (commit 7862e37, flow of 15a56b7). Its revision B0, built from
-spare cells by the metal-only ECO, gave **SIGNOFF PASS** with its figures recorded (r25). The top was routed on that partition in r24,
-with a designed clock trunk, spare flops on chains of their own and port budgets counted from the
-routes, and its ECO stage trimmed the column branches' delay chains on the extraction. Sign-off
-judged that ECO database in r26 with every check but the DRC deck and the function checks: setup,
-hold, port skew, routing rules, LVS and the partition's LEF pass, and slew (31 pins) and clock slew
-(16 pins at TT) miss. Flat timing fails by 69.7 ps on the reset of three partitions, whose eight
-registers synthesis merged into one. Each miss stands in signoff/pending with its
-figure. Figures rest on the kit's typical-only SRAM models, used at every corner with 10% derates,
-so SRAM timing, power and IR drop are estimates.
+since then the shaper's frame queue was rewritten for the reason given in run r17, and each
+partition's reset register at the top was kept apart for the reason given in r26. Both levels were
+built again from a clean checkout on a new machine in r28. The partition repeated r21 figure for
+figure, and both of its configurations give **SIGNOFF PASS**: A0, and B0 built from spare cells by
+the metal-only ECO. The top was built with a clock tree estimated on each direction's own layer,
+clock leaves checked for slew after the tree, and two repair rounds at global route. Its ECO
+stage's route of the whole top stood at 129 violations and was stopped, so sign-off judged its
+final stage: setup, hold, port skew, slew, clock slew and the router's rules miss, and IR drop
+(with the partitions' power), LVS, equivalence, the function checks and the partition's views
+pass. The earlier top of r24, on the flow before r28, had met setup, hold and port skew after its
+ECO (r26). Each miss stands in signoff/pending with its figure. Figures rest on the kit's
+typical-only SRAM models, used at every corner with 10% derates, so SRAM timing, power and IR drop
+are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -41,29 +42,29 @@ so SRAM timing, power and IR drop are estimates.
 | sample interval | 5 cycles | 5 | bench `workload`, b3a36c8 | met |
 | transmit-to-receive latency | at most 26 cycles, stated exactly | 24 | bench `workload`, `slot_phase`, b3a36c8 | met |
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
-| placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +9.7 ps | r21, r22 | met |
-| timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps | sign-off of r21, 7862e37 | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +0.95 ps (SS), hold +15.2 ps (FF), both modes, after the ECO's chain trims (r24's final extraction read -100.4 ps and -15.2 ps before them) | sign-off r26 of r24's ECO, 1bbbce1 | met |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | func SS setup -69.7 ps on 3 endpoints (the merged reset register `link_rst_n[0]` to lane 1's reset register in `u_link1`, `u_link0`, `u_link7`); hold +18.3 ps (SS), +20.1 ps (FF); shift passes | `scripts/flat_timing.tcl` on r26's sign-off extraction of the top and r21's partition | **miss** |
-| router violations | 0 | fce_link 0, its B0 0; top 4 after 30 iterations, and 84 after the ECO's route of the whole top, which sign-off's own rule check does not find (0 violations, 0 shorts) | r21, r25, r24, r26 | met at the partition |
+| placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
+| timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps; B0 setup +8.1 ps, hold +7.7 ps | sign-off of r28 (r21's figures), 154c941 | met |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup -42.1 ps at SS on 16 endpoints (`u_summer3.product_sum_q[15]` to `u_summer3.result[1]`), hold -4.8 ps (SS) and -2.8 ps (TT) on two strip registers (`u_return6.stage_data[25]` to `return_data[217]`); r26 had met both on r24's ECO database | sign-off of r28's final stage, 5a6708c | **miss** |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | func SS setup -149.1 ps (`column_wr_data[288]` into `u_link7`, a write-bus inverter whose slew at the partition's pin nothing limits) and -42.1 ps on the summers; hold -4.8 ps (SS) and -5.2 ps (FF) on the two strip registers; shift setup passes; the partitions' resets no longer appear | `scripts/flat_timing.tcl` on r28's final extraction of the top and the partition's ECO extraction | **miss** |
+| router violations | 0 | fce_link 0, its B0 0; top 9 after 30 iterations (M3 spacing at the notch's guard strips), and 129 in the ECO stage's route of the whole top | r28 | met at the partition |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels in r21 and r14; the top routed in r24 passes LVS and equivalence (r26), and the DRC deck has not judged it | r21, r14, r26 | met at the partition |
-| slew | Liberty limits | fce_link none over; top 31 pins at SS up to 472 ps and 7 at FF up to 321.7 ps, against 320 ps | r21, r26 | met at the partition |
-| clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 62.6 ps on 16 of 2,983 pins, behind two leaf buffers of 20 registers | r21, r26 | met at the partition, **miss** at the top |
-| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 28.3 ps (SS), 22.6 ps (TT), 24.5 ps (FF) | r21, r26 | met |
+| slew | Liberty limits | fce_link none over; top 23 pins at SS up to 474.6 ps, 14 at TT, 12 at FF, against 320 ps | sign-off of r28 | met at the partition |
+| clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 83.7 ps on 2 of 2,990 pins (`u_status.acknowledge_sync`); the leaves of 20 registers that missed in r26 now pass | sign-off of r28 | met at the partition, **miss** at the top |
+| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 75.9 ps (SS) and 53.3 ps (TT) on 2 of 215 port registers (`u_return6.stage_data[23]`, early), the rest within | sign-off of r28 | met at the partition |
 | IR drop, fce_link | 1.0% inside a partition | 0.37% at 72.8 mW | r21 | met |
-| IR drop, despina_fce | 2.0% at the top | 1.20% on the new grid with r14's cells and power; r26's run on the routed top read 0.54% but counted none of the partitions' power | r16, r26 | estimate, not yet read with the partitions' power on a routed top |
-| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 852.0 to 1,122.6 ps (mean 886.0 ps), partition registers 871.7 to 971.3 ps at SS after the ECO's trims | `scripts/clock_report.tcl`, r21, r24 (ECO) | reported |
+| IR drop, despina_fce | 2.0% at the top | 1.20% on VDD and VSS at 593 mW, the partitions' power included | sign-off of r28 | met |
+| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 831.9 to 1,140.1 ps (mean 909.9 ps), partition flops 871.8 to 934.8 ps at SS | `scripts/clock_report.tcl`, r28 | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
-| partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r21 | met |
+| partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r28 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.85% (fce_link), 14.59% (top) | r21, r24 (ECO) | met |
-| routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r17, r24 (ECO) | met |
-| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.74%, 22.3 um, 23.2 um (`clk_core`) and 20.6 um (`clk_cfg`) | r21, r24 (ECO) | met |
-| channels | at most 12 um | 11.664 um | r24 (ECO) | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r21, r26 | met |
+| SLVT share | at most 28% of cells | 8.86% (fce_link), 17.16% (top) | `scripts/check_layout.tcl`, r28 | met |
+| routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
+| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.70%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) | r28 | met |
+| channels | at most 12 um | 11.664 um | r28 | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r28 | met |
 | CI time | about 20 minutes | 918 s (15.3 min) from a clean clone, beside the top's detailed route on 8 threads; the top's function checks (916 s) set it | `.ci/run`, r28 | met |
-| coverage | 90% of lines and branches | fce_link passes (r21), 99.3% / 98.9% (top) | signoff `coverage`, r21, r14 | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | fce_link passes in r21's sign-off; top 27 of 30 | signoff `mutants`, r21, r14 | met, in CI |
+| coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
 
 ## What is closed and what is open
@@ -74,40 +75,33 @@ bench (the top bench's runs and the partition's own runs, all passing), constrai
 the flow from synthesis to GDS with an ECO stage and the hand-off views (`make handoff`), and the
 project's own checks: scan flush, four-state simulation, reset paths, clock report, layout targets,
 flat timing and the layer XOR below M1, each seen to fail on its bad input in tests/cases. The
-partition of r21 passes its full sign-off run (SIGNOFF PASS, recorded in runs/signoff.csv) and its
-layout targets and scan flush; its ECO stage met setup with five threshold swaps that change no
-wire. Revision B0's RTL and bench patches, its
+partition, rebuilt from a clean checkout in r28 with r21's figures, passes its full sign-off run
+(SIGNOFF PASS, recorded in runs/signoff.csv) and its layout targets and scan flush, and so does its
+revision B0; its ECO stage met setup with five threshold swaps that change no wire. CI passes in
+about 15 minutes (r28). Revision B0's RTL and bench patches, its
 runs and its sign-off configurations pass lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The top routed in r24 passes sign-off's timing, port skew, routing rules and LVS after its ECO
-  (r26), but 31 pins miss the slew limit at SS, on long nets of the spine and the strip around the
-  notch's corner, and 16 register clock pins miss the clock slew limit at TT behind two leaf
-  buffers. The cause of the slew misses is the estimate at global route: M6 extracts about 38%
-  more capacitance per um than the platform's figure, so the repair there passed nets that the
-  extraction puts over. Resizing 76 drivers and clock leaves in the ECO stage met the limit on
-  all but one pin, but the route of the whole top around the moved cells stood at 675 violations
-  (r27), so that stage went back to r24's; slew is to be repaired at global route, on estimates
-  that match the extraction, in the top's next build.
-- Flat timing fails by 69.7 ps at SS on the reset of three partitions (r26): synthesis merged the
-  eight `link_rst_n` registers into one, which drives all eight partitions' reset pins over nets of
-  175 to 219 um. Each must keep a register of its own beside its partition, which needs the top
-  to be built again from synthesis.
-- The DRC deck has not judged the top since r14; a run on r24's ECO GDS was stopped after 35 of its
-  706 windows, for lack of cores beside the ECO's route.
-- The IR check of r26 counted none of the partitions' power, because the run wrote its results
-  outside build/signoff, where the tool looks for a block's own run. The top's configuration now
-  names the partition's report.
-- The ECO stage of the top routes the whole top again (up to 30 iterations), which moves nets that
-  it did not change and left 84 router violations in r24. Routing only the changed nets with every
-  other net held, as revision B0 does, left 873 to 4,409 violations at the top (r27).
-- The top's hold repair after the tree adds about 2,000 buffers on its back-to-back scan hops, which
-  read +17 to +19 ps of hold against the 22 ps margin.
-- The top's ECO route stopped once on DRT-1231 at `column_wr_addr[1]/SE` (r24), a scan enable net
-  that the ECO did not touch, and ran again with that net's wires destroyed; the cause of the
-  missing access point is not found yet.
+- The top of r28 fails sign-off on its final stage (setup -42.1 ps, hold -4.8 ps, port skew
+  75.9 ps on 2 registers, 23 slew pins, 2 clock pins over the clock slew limit, 9 router
+  spacings). Two causes stand out. On the global routes the east arm of the clock trunk reads
+  its nets 15 to 33% heavier and half again slower than the tree's estimate, so the strip's
+  registers come about 75 ps after the corner's; chains set again on the global routes, inside or
+  outside the incremental routing, stop the repair with EST-0104, so the tree must be balanced on
+  global-route parasitics in its own stage. And the two repair rounds at global route do not
+  converge on slew, because each round's nets are routed again longer than its repair assumed.
+- The partitions' input pins carry no slew limit in their timing views, so neither the repair nor
+  sign-off judges them; the write bus's inverters reach about 430 ps there, and flat timing fails
+  by 149.1 ps into `u_link7` on one of them. The views, or the top's constraints, should give
+  those pins the library's limit.
+- The top's ECO stage routes the whole top again, which moves nets that it did not change: it
+  stopped on DRT-1231 at `column_wr_addr[1]/SE` (r24) and at `u_summer0.product_sum_i[16]/D`
+  (r28), nets that it had not marked, and its route ended at 84 (r24) and stood at 129 (r28)
+  violations. Routing only the changed nets with every other net held, as revision B0 does, left
+  873 to 4,409 violations at the top (r27). The cause of the missing access points is not found.
+- The DRC deck judged the top's GDS of r28's final stage (see runs/r28_rebuild.rst).
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
@@ -143,8 +137,8 @@ Open:
   since synthesis had merged it into a different one of two equal registers than A0's netlist and
   `equiv` failed 854 registers; and its routing step checks its wires beside the held nets as
   routed nets, since the router had not seen 7 corner spacings to special wiring. Its stage now
-  takes three rounds, the limit it allows. The top's B0, the layer XOR and release 1.0 wait for the
-  top's A0 database.
+  takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28. The top's B0, the
+  layer XOR and release 1.0 wait for a top A0 database that passes.
 
 ## Building and testing
 
