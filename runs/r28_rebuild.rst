@@ -232,7 +232,7 @@ carries no slew limit in the partition's views.
      - -42.1 ps
    * - hold
      - +15.2 ps (FF)
-     - -4.8 ps (SS)
+     - -12.7 ps (FF), -4.8 ps (SS)
    * - port skew, SS
      - 28.3 ps
      - 75.9 ps on 2 registers
@@ -251,3 +251,49 @@ carries no slew limit in the partition's views.
    * - hold buffers after the tree
      - 2,098
      - 31
+
+The two pins over the clock slew limit hang on ``clknet_leaf_24_clk_cfg``, which the leaf step
+had already swapped from BUFx8 to BUFx24 SLVT: its buffer stands at y = 175.8 um among the FIFO
+entries and spare flops at y = 207 to 212 um, and ``u_status.first_word[20]`` and
+``u_status.acknowledge_sync`` hang on it from y = 92.6 um, 83 um away, where the placement
+estimate of the tree stage had passed them.
+
+Run time
+--------
+
+Wall-clock times of this run, with other runs beside each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - partition, synthesis to its views
+     - 53
+   * - partition sign-off, A0 and B0 (side by side, after B0's stage of 20)
+     - 60
+   * - top, clock tree to final
+     - 109 (global route 47, detailed route 57)
+   * - top ECO stage, stopped
+     - 45
+   * - top sign-off of the final stage
+     - 70 (67 of them in the DRC deck)
+
+One ``make signoff`` along these steps would take about 53 + 109 minutes to the top's final stage,
+then the top's ECO, sign-off and revision B0 and their checks. At this run's figures that is
+close to or over the six hours that the release needs, and the top's global route (47 minutes
+with its two rounds, 12 in r24 on the slower machine) and ECO route are the steps to shorten.
+
+The run ended after 70 minutes, 67 of them in the DRC deck, which ran on 706 of the die's 3,528
+windows and found no error beyond the rules that stock blocks break:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3997 s
+           note: the deck ran on 706 of the die's 3528 windows; --seed draws others
+           fail hold/func/FF: -0.012722 ns (at least 0), tx0_data[17] to u_ingress.edge0_data[17]$_DFF_P_/D; 9 of 6702 endpoints miss
+   SIGNOFF FAIL despina_fce (not signed off): 24 passed; failed: routing, slack, clocks, levels; open: electrical, record
+
+``levels`` failed only on a pending row that nothing failed under any more, and that row is
+removed. Hold at FF fails on the transmit inputs as well, where the ECO stage's hold repair had
+left -9.5 ps on its extraction and the final stage is what sign-off judged.

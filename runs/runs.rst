@@ -339,8 +339,8 @@ fill, taps or macros.
        global route; ECO route stopped at 129 violations; sign-off of the final stage
      - -42.13 (sign-off, final)
      - -202 (flow, final)
-     - -4.8 ps (sign-off, SS)
+     - -12.7 ps (sign-off, FF)
      - 0
-     - 9 (router)
+     - 9 (router); DRC clean on 706 windows
      - 3,498
      - r28_rebuild.rst
