@@ -297,3 +297,13 @@ windows and found no error beyond the rules that stock blocks break:
 ``levels`` failed only on a pending row that nothing failed under any more, and that row is
 removed. Hold at FF fails on the transmit inputs as well, where the ECO stage's hold repair had
 left -9.5 ps on its extraction and the final stage is what sign-off judged.
+
+A last trial at global route gave the partitions' input pins the library's 320 ps by
+``set_max_transition`` ahead of the repair, so that ``repair_design`` would buffer the write bus.
+The command stopped the stage (``[ERROR STA-0100] unsupported object type Pin.``), since the
+constraint takes only ports, clocks and designs, so the limit has to come with the partition's
+timing views.
+
+What was not run: the top's ECO database (its route was stopped), the top's revision B0 and its
+sign-off, the layer XOR, the hand-off views and ``--record`` for the top, since no top database
+passed; ``make signoff`` was not run as one command.

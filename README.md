@@ -94,8 +94,8 @@ Open:
   converge on slew, because each round's nets are routed again longer than its repair assumed.
 - The partitions' input pins carry no slew limit in their timing views, so neither the repair nor
   sign-off judges them; the write bus's inverters reach about 430 ps there, and flat timing fails
-  by 149.1 ps into `u_link7` on one of them. The views, or the top's constraints, should give
-  those pins the library's limit.
+  by 149.1 ps into `u_link7` on one of them. The partition's views should carry the library's
+  limit on those pins, since the constraints cannot: `set_max_transition` takes no pins (STA-0100).
 - The top's ECO stage routes the whole top again, which moves nets that it did not change: it
   stopped on DRT-1231 at `column_wr_addr[1]/SE` (r24) and at `u_summer0.product_sum_i[16]/D`
   (r28), nets that it had not marked, and its route ended at 84 (r24) and stood at 129 (r28)
