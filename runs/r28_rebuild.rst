@@ -125,8 +125,9 @@ The build itself ran on the partition's routed views:
 Global route. On the routes, with the port budgets' reference chosen, setup read -94.8 ps and
 hold -12.9 ps. The first round's repair buffered 154 nets and resized 96 cells for slew (198
 violations), met setup (+0.98 ps) and hold (+10.39 ps, 34 buffers), and the new step then sized up
-the drivers of 86 nets still over 256 ps, 28 of them the inverters that drive the partitions'
-write bus (``column_wr_data[256]`` to ``[293]``, INVx2 to INVx4, 276 to 509 ps, to INVx13 at most).
+the drivers of 86 nets still over 256 ps, 48 of them the inverters that drive the partitions'
+write bus (``column_wr_addr`` and ``column_wr_data`` bits, INVx2 to INVx5, 265 to 509 ps, to INVx13
+at most).
 Routed again at the end of the round, the repaired nets read 22 pins over the limit (543 ps at
 worst) and the second round repaired them, but once its own nets were routed again the stage
 ended at setup -113.5 ps, TNS -885.8 ps, hold +2.19 ps, and 23 pins over the limit. The rounds do
