@@ -147,7 +147,8 @@ place, repair, detail, cts, groute, route, final and eco; `make fce_link-abstrac
 partition's LEF and timing views for the top, one corner a session, from its ECO database;
 `make fce_link-abstract ABSTRACT_SOURCE=cts` writes them from its clock tree stage, so that the top
 can be placed while the partition is routed. `fce_link_LAST_STAGE=final` takes the partition's GDS,
-views, own checks and sign-off run from its final stage instead. `make handoff` writes each
+views, own checks and sign-off run from its final stage instead, and `despina_fce_LAST_STAGE=final`
+does the same for the top, whose sign-off run then takes `-D stage=final` (as in r28). `make handoff` writes each
 level's hand-off views (GDS, LEF, timing views at SS, TT and FF, netlist, extraction per corner,
 constraints by mode) into build/handoff/a0. `make b0-rtl` patches copies of the RTL and the top
 bench with revision B0's changes, and `make b0-function`, `make b0-on-a0` and `make b0-cases` run
