@@ -305,6 +305,12 @@ The command stopped the stage (``[ERROR STA-0100] unsupported object type Pin.``
 constraint takes only ports, clocks and designs, so the limit has to come with the partition's
 timing views.
 
-What was not run: the top's ECO database (its route was stopped), the top's revision B0 and its
-sign-off, the layer XOR, the hand-off views and ``--record`` for the top, since no top database
-passed; ``make signoff`` was not run as one command.
+Revision B0's stage of the top ran as a trial on the final stage (``make despina_fce-b0
+despina_fce_LAST_STAGE=final``), to see that it still fits the rebuilt top: it used 29 spare cells
+and routed 60 changed nets with every other net held, in three rounds (5, 2 and then 0 held nets
+too close to the changed nets, no router violation), in 13.1 minutes. Its flow timing is A0's
+(setup -42.4 ps). It was not signed off, since its A0 database does not pass.
+
+What was not run: the top's ECO database (its route was stopped), sign-off of the top's revision
+B0, the layer XOR, the hand-off views and ``--record`` for the top, since no top database passed;
+``make signoff`` was not run as one command.

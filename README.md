@@ -136,8 +136,9 @@ Open:
   since synthesis had merged it into a different one of two equal registers than A0's netlist and
   `equiv` failed 854 registers; and its routing step checks its wires beside the held nets as
   routed nets, since the router had not seen 7 corner spacings to special wiring. Its stage now
-  takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28. The top's B0, the
-  layer XOR and release 1.0 wait for a top A0 database that passes.
+  takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28. The top's B0 stage
+  ran on r28's final stage as a trial (29 spare cells, 60 nets, no router violation); its
+  sign-off, the layer XOR and release 1.0 wait for a top A0 database that passes.
 
 ## Building and testing
 
