@@ -57,7 +57,8 @@ $(1)-route: $(1)-groute
 $(1)-final: $(1)-route
 	$(STAGE) $(1) final route openroad flow/final.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl
 $(1)-eco: $(1)-final
-	$(STAGE) $(1) eco final openroad flow/eco.tcl $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_VIEWS)
+	$(STAGE) $(1) eco final openroad $$($(1)_ECO_SCRIPT) $$($(1)_INPUTS) flow/$(1)/route.tcl $$($(1)_VIEWS) \
+	  $$($(1)_ECO_INPUTS)
 $(1)_LAST_STAGE ?= eco
 $(1)-gds: $(1)-$$($(1)_LAST_STAGE)
 	GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/$$($(1)_LAST_STAGE).def GDS_OUT=$(BUILD)/$(1)/final.gds \
@@ -93,6 +94,9 @@ despina_fce_CLOCK_SCRIPTS = flow/despina_fce/larger_cells.tcl flow/despina_fce/c
   flow/despina_fce/clock_leaves.tcl flow/despina_fce/clock_reference.tcl \
   flow/despina_fce/clock_ports.tcl
 despina_fce_ROUTE_SCRIPTS = flow/despina_fce/route_slew.tcl
+fce_link_ECO_SCRIPT = flow/eco.tcl
+despina_fce_ECO_SCRIPT = flow/despina_fce/eco.tcl
+despina_fce_ECO_INPUTS = flow/eco_route.tcl flow/despina_fce/larger_cells.tcl
 despina_fce_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/fce_link/fce_link_$(corner).lib) $(BUILD)/fce_link/clock.rpt
 
 # CI: the partition through global placement, held to its constraints, macros, supply and floorplan targets

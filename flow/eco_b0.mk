@@ -11,7 +11,7 @@ b0: fce_link-b0-gds despina_fce-b0-gds
 define b0_rules
 $(1)-b0: $(1)-$$($(1)_LAST_STAGE) $(2)
 	BUILD=$(B0_BUILD) A0_DATABASE=$(BUILD)/$(1)/$$($(1)_LAST_STAGE).odb $(STAGE) $(1) eco - openroad flow/eco_b0.tcl \
-	  $$($(1)_INPUTS) flow/$(1)/route.tcl flow/$(1)/eco_b0.tcl $(BUILD)/$(1)/$$($(1)_LAST_STAGE).key $(3)
+	  $$($(1)_INPUTS) flow/$(1)/route.tcl flow/$(1)/eco_b0.tcl flow/eco_route.tcl $(BUILD)/$(1)/$$($(1)_LAST_STAGE).key $(3)
 
 $(1)-b0-gds: $(1)-b0 $(4)
 	BUILD=$(B0_BUILD) GDS_TOP=$(1) GDS_DEF=$(B0_BUILD)/$(1)/eco.def GDS_OUT=$(B0_BUILD)/$(1)/final.gds \

@@ -166,9 +166,27 @@ proc route_groups {names margin} {
   foreach name $names {
     lappend groups [list [net_box [$block findNet $name] $margin] [list $name]]
   }
+  set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
   set merged 1
   while {$merged} {
     set merged 0
+
+    # a window that holds a pin of a hardened block holds the whole block
+    set groups [lmap group $groups {
+      lassign $group box names
+      foreach inst $blocks {
+        foreach name $names {
+          foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm getInst] ne $inst} continue
+            set outline [$inst getBBox]
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$outline xMin])}] [expr {min($y0, [$outline yMin])}] \
+              [expr {max($x1, [$outline xMax])}] [expr {max($y1, [$outline yMax])}]]
+          }
+        }
+      }
+      list $box $names
+    }]
     for {set first 0} {$first < [llength $groups] && !$merged} {incr first} {
       for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
         lassign [lindex $groups $first] box_a names_a
@@ -257,6 +275,35 @@ proc route_round {script near threads} {
   return [list $report [read_list $scratch.near]]
 }
 
+# A held shape inside the routing window: whole where it lies inside, otherwise cut to the window, a via as blockages
+# of its metal layers.
+proc hold_shape {special via via_x via_y layer px0 py0 px1 py1} {
+  global block window
+  lassign $window x0 y0 x1 y1
+  if {$px1 < $x0 || $px0 > $x1 || $py1 < $y0 || $py0 > $y1} return
+  set inside [expr {$px0 >= $x0 && $py0 >= $y0 && $px1 <= $x1 && $py1 <= $y1}]
+  if {$via ne "" && $inside} {
+    odb::dbSBox_create $special $via $via_x $via_y NONE
+    return
+  }
+  if {$via eq ""} {
+    odb::dbSBox_create $special $layer [expr {max($px0, $x0)}] [expr {max($py0, $y0)}] [expr {min($px1, $x1)}] \
+      [expr {min($py1, $y1)}] NONE
+    return
+  }
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set bx0 [expr {max($x0, [$box xMin] + $via_x)}]
+    set by0 [expr {max($y0, [$box yMin] + $via_y)}]
+    set bx1 [expr {min($x1, [$box xMax] + $via_x)}]
+    set by1 [expr {min($y1, [$box yMax] + $via_y)}]
+    if {$bx0 < $bx1 && $by0 < $by1} {
+      odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    }
+  }
+}
+
 set eco_route_step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : ""}]
 if {$eco_route_step ne ""} {
   set level $::env(LEVEL)
@@ -314,9 +361,78 @@ if {$eco_route_step eq "route"} {
       odb::dbObstruction_create $block $layer {*}$clipped
     }
   }
+
+  # A cell or block that stands out of the window stopped the global router with signal 11, so it leaves the
+  # window, and its obstructions and pins stay behind as routing blockages cut to the window. A group with a net on
+  # a pin of a hardened block has the whole block in its window, and the cells of the other nets lie well inside.
+  set standing 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} continue
+    set shapes [[$inst getMaster] getObstructions]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    lassign [[$inst getTransform] getOffset] offset_x offset_y
+    set orient [$inst getOrient]
+    foreach shape $shapes {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set corners {}
+      foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        lappend corners {*}[dict get [dict create R0 [list $x $y] R90 [list [expr {-$y}] $x] \
+          R180 [list [expr {-$x}] [expr {-$y}]] R270 [list $y [expr {-$x}]] MY [list [expr {-$x}] $y] \
+          MYR90 [list [expr {-$y}] [expr {-$x}]] MX [list $x [expr {-$y}]] MXR90 [list $y $x]] $orient]
+      }
+      lassign $corners ax ay bx by
+      set rect [odb::new_Rect [expr {min($ax, $bx) + $offset_x}] [expr {min($ay, $by) + $offset_y}] \
+        [expr {max($ax, $bx) + $offset_x}] [expr {max($ay, $by) + $offset_y}]]
+      if {[outside $rect $window]} continue
+      odb::dbObstruction_create $block $layer [expr {max($x0, [$rect xMin])}] [expr {max($y0, [$rect yMin])}] \
+        [expr {min($x1, [$rect xMax])}] [expr {min($y1, [$rect yMax])}]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $changed [[$iterm getNet] getName]]} {
+        error "eco: [[$iterm getNet] getName] of the routed nets reaches [$inst getName], which stands out of the window"
+      }
+    }
+    incr standing
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: $standing cells and blocks stand out of the window and stay as blockages"
+
   $block setDieArea [odb::new_Rect {*}$window]
   puts [format "eco: routing window %.1f x %.1f um" [expr {($x1 - $x0) / double($dbu)}] \
     [expr {($y1 - $y0) / double($dbu)}]]
+
+  # The supply nets' wiring is cut to the window as well, since the global router stopped with signal 11 on net
+  # shapes that reached past the die.
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set pieces {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend pieces [list $via {*}[$box getViaXY] "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lappend pieces [list "" 0 0 [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach piece $pieces {
+      hold_shape $special {*}$piece
+    }
+  }
 
   # held nets
   # Nets that the check of an earlier round found too close to a changed net stay routed nets with their wires, so
@@ -349,16 +465,14 @@ if {$eco_route_step eq "route"} {
       while {[$walk getNextPath $path]} {
         while {[$walk getNextShape $shape]} {
           set piece [$shape cget -shape]
-          if {[outside $piece $window]} continue
           if {[$piece isVia]} {
             set via [$piece getTechVia]
             if {$via eq "NULL"} {
               set via [$piece getVia]
             }
-            odb::dbSBox_create $special $via {*}[$piece getViaXY] NONE
+            hold_shape $special $via {*}[$piece getViaXY] "" [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]
           } else {
-            set layer [$piece getTechLayer]
-            odb::dbSBox_create $special $layer [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax] NONE
+            hold_shape $special "" 0 0 [$piece getTechLayer] [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]
           }
         }
       }

@@ -1,0 +1,593 @@
+set stage_corners {SS TT FF}
+source flow/common.tcl
+source flow/$level/route.tcl
+source flow/despina_fce/larger_cells.tcl
+source flow/eco_route.tcl
+set ::clock_tree_built 1
+load_stage final
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set scratch $level_dir/eco_scratch
+set threads [ord::thread_count]
+report_worst_slack -max
+report_worst_slack -min
+
+# The flow's extraction is the one that sign-off reads (r28: the same slack to 0.1 ps at SS and FF), so the margins
+# below only cover the wires that the stage routes again.
+set eco_setup_margin 3
+set eco_hold_margin 4
+set eco_slew_limit 318
+set eco_slew_target 300
+set eco_split_buffer BUFx4_ASAP7_75t_L
+set eco_clock_slew_target 63
+set eco_passes 2
+set window [expr {0.05 * 813.8}]
+
+# A moved clock pin's nets are listed where the pin moves, so the other nets of its register keep their wires.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+
+proc flavour_swap {old new} {
+  set old_master [[ord::get_db] findMaster [lindex $old 0]]
+  set new_master [[ord::get_db] findMaster [lindex $new 0]]
+  return [expr {[lrange $old 1 end] eq [lrange $new 1 end]
+    && [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $old 0] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $new 0] {}]
+    && [$old_master getWidth] == [$new_master getWidth] && [$old_master getHeight] == [$new_master getHeight]}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# a clock pin's clock and its arrival at each corner in ps, midway between early and late as the port budgets count it
+proc clock_arrival {iterm} {
+  set found [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
+  if {![dict size $found]} {
+    return {}
+  }
+  set clock [lindex [dict keys $found] 0]
+  return [list $clock [dict map {corner time} [dict get $found $clock] {expr {$time * 1e12}}]]
+}
+
+proc registers_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$inst findITerm QN] eq "NULL" || [$clock getNet] eq "NULL"} {
+    return NULL
+  }
+  return $clock
+}
+
+proc farthest {times reference} {
+  set off 0
+  dict for {corner time} $times {
+    if {[dict exists $reference $corner]} {
+      set off [expr {max($off, abs($time - [dict get $reference $corner]))}]
+    }
+  }
+  return $off
+}
+
+# leaf nets of the clock tree: nets of clock buffers that reach register clock pins, each with its clock, driver and
+# its registers' mean arrival
+proc clock_leaves {} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set sums {}
+    set count 0
+    set clock ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [registers_clock [$iterm getInst]] eq "NULL"} continue
+      set found [clock_arrival $iterm]
+      if {![llength $found]} continue
+      lassign $found clock times
+      dict for {corner time} $times {
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
+      }
+      incr count
+    }
+    if {$count == 0} continue
+    dict set leaves [$net getName] [list $net $driver $clock [dict map {corner sum} $sums {expr {$sum / $count}}]]
+  }
+  return $leaves
+}
+
+# the leaf of a clock nearest a point, among those whose registers' arrival is within a distance of a reference
+proc nearest_leaf {leaves clock x y reference tolerance reach exclude} {
+  global dbu
+  set best ""
+  set best_distance 1e18
+  dict for {name entry} $leaves {
+    lassign $entry net driver leaf_clock times
+    if {$name eq $exclude || $leaf_clock ne $clock || [farthest $times $reference] > $tolerance} continue
+    lassign [centre $driver] dx dy
+    set distance [expr {hypot($dx - $x, $dy - $y) / $dbu}]
+    if {$distance < $best_distance && $distance <= $reach} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# The registers that a port reaches through at most four cells. OpenSTA's get_fanin stopped with signal 11 on this
+# netlist, so the search walks the database.
+proc port_registers_of {bterm} {
+  set found {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    if {[dict exists $seen [$net getName]] || $depth > 4} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[registers_clock $inst] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend queue [list [$other getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer on some loads of a net, made in the database. The resizer's insert_buffer legalized every cell of the
+# top at once, which took the wires of 215 nets that the stage had not changed.
+proc add_buffer {master_name iterms x y name} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set old [[lindex $iterms 0] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $old
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# A register's clock pin moves to another leaf. The pin's old and new nets are routed again.
+proc move_clock_pin {iterm net reason} {
+  global nets_changed
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set nets_changed [$old getName] $old
+  dict set nets_changed [$net getName] $net
+  puts "clock pin [[$iterm getInst] getName]/CLK from [$old getName] to [$net getName]: $reason"
+}
+
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+proc worst_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# The partitions' timing views carry no slew limit on their input pins, so those pins are left out here as in
+# sign-off's check; flat timing reads them.
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+
+proc route_violations {report} {
+  return [regexp -all {violation type} $report]
+}
+
+# signal nets that a violation report names
+proc named_nets {report} {
+  global block
+  set found {}
+  foreach {token name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: a violation names net $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+set source_def $level_dir/final.def
+set stream [open $level_dir/route_drc.rpt]
+set violation_report [read $stream]
+close $stream
+
+# The resizer's moves report to the global router, which crashed in SizeUpMove (signal 11 in addDirtyNet) unless
+# its incremental mode had been started. The mode is never ended, since ending it routes every net around a changed
+# cell again globally and drops its wires (215 nets in a first run of this stage, the whole die in one window);
+# the changed nets are routed in windows of their own below.
+global_route -start_incremental
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  puts [format "eco: pass %d, setup %.2f ps, hold %.2f ps" $pass [worst_setup] [worst_hold]]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set routed [$net getName] 1
+    }
+  }
+  set nets_changed [named_nets $violation_report]
+  puts "eco: [dict size $nets_changed] nets named by [route_violations $violation_report] route violations"
+  remove_fillers
+
+  # threshold flavour swaps on the worst paths
+  # The flavours of a cell share its footprint and pins, so a swap needs no new wire. The clock's buffers keep their
+  # flavour, since a swap on the launch side moved its flops' edge and broke hold on 28 scan paths (r21).
+  for {set round 0} {$round < 40 && [worst_setup] < $eco_setup_margin} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set swaps 0
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [string match *DFF* $base] || [string match SDF* $base]} continue
+      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+      replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+      incr swaps
+    }
+    puts [format "eco: flavour swaps on the worst path: %d, setup now %.2f ps" $swaps [worst_setup]]
+    if {$swaps == 0} break
+  }
+
+  # setup by sizing alone, so that every net keeps its extracted parasitics
+  if {[worst_setup] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -repair_tns 100 -skip_last_gasp
+  }
+
+  set split 0
+
+  # slew: each driver over the limit takes the smallest larger cell of its function and flavour that meets the
+  # target. Nets between the two keep their drivers, since every resized cell's nets are routed again, and 76 cells
+  # resized along the spine had left the route at 675 violations (r27).
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    set start [net_slew $net]
+    if {$start <= $eco_slew_limit} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+      puts "eco: slew: [$net getName] at [format %.0f $start] ps has no driver that can be resized"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set best $master
+    set best_slew $start
+    foreach candidate [larger_masters [$driver getMaster]] {
+      replace_cell [$driver getName] $candidate
+      set slew [net_slew $net]
+      if {$slew < $best_slew} {
+        set best $candidate
+        set best_slew $slew
+      }
+      if {$slew <= $eco_slew_target} break
+    }
+    replace_cell [$driver getName] $best
+    puts [format "eco: slew: %s from %s, %.0f ps, to %s, %.0f ps" [$net getName] $master $start $best $best_slew]
+    if {$best_slew <= $eco_slew_limit} continue
+
+    # A net that no larger driver serves keeps its driver, and its loads beyond half its reach take a buffer of
+    # their own, midway between the driver and their centre. The new nets are timed on estimates until the stage
+    # extracts them.
+    replace_cell [$driver getName] $master
+    lassign [centre $driver] x0 y0
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend loads [list $iterm $distance $x $y]
+      set reach [expr {max($reach, $distance)}]
+    }
+    set far [lmap load $loads {expr {[lindex $load 1] > $reach / 2 ? $load : [continue]}}]
+    set x [expr {round(([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) + $x0) / 2)}]
+    set y [expr {round(([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]) + $y0) / 2)}]
+    add_buffer $eco_split_buffer [lmap load $far {lindex $load 0}] $x $y eco${pass}_split_[incr split]
+    puts [format "eco: slew: %s keeps %s, and %d of its %d loads take %s at (%.1f, %.1f)" [$net getName] $master \
+      [llength $far] [llength $loads] $eco_split_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+
+  # hold: a delay cell at each endpoint under the margin, the smallest that meets it without costing setup. The
+  # resizer's hold repair legalized every cell of the top, which took the wires of 215 nets that the stage had not
+  # changed, and left nine transmit inputs at -9.4 ps (RSZ-0064).
+  # the endpoints first, since a path end does not outlive a change to the netlist
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path_end endpoint}]
+  set added 0
+  foreach pin $endpoints {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set start [get_property $pin slack_min]
+    lassign [centre [$iterm getInst]] x y
+    set name eco${pass}_hold_[incr added]
+    add_buffer [lindex $hold_cells 0] [list $iterm] $x $y $name
+    set chosen [lindex $hold_cells 0]
+    foreach cell $hold_cells {
+      replace_cell $name $cell
+      if {[get_property $pin slack_max] < $eco_setup_margin} {
+        replace_cell $name $chosen
+        break
+      }
+      set chosen $cell
+      if {[get_property $pin slack_min] >= $eco_hold_margin} break
+    }
+    puts [format "eco: hold: %s from %.2f ps to %.2f ps with %s" [get_full_name $pin] $start \
+      [get_property $pin slack_min] $chosen]
+  }
+
+  # port registers off the mean
+  # Every register on a port path must sit within 5% of the period of the registers' mean arrival. A scan chain's
+  # first and last registers are on the scan ports' paths wherever the chain put them, and one at the strip's west end
+  # came 76 ps before the mean at SS (r28). Such a register moves to the nearest leaf whose registers sit near the
+  # mean at every corner. These moves come after the repairs, since the moved pins' nets keep no parasitics until
+  # they are routed and extracted again, and the next pass repairs what they change.
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set means [dict map {corner time} $means {expr {$time * 1e12}}]
+  set leaves [clock_leaves]
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n}} continue
+    set port_registers [dict merge $port_registers [port_registers_of $bterm]]
+  }
+  set moved_ports 0
+  dict for {name inst} $port_registers {
+    set iterm [$inst findITerm CLK]
+    set found [clock_arrival $iterm]
+    if {![llength $found] || [lindex $found 0] ne "clk_core"} continue
+    set off [farthest [lindex $found 1] $means]
+    if {$off <= 0.7 * $window} continue
+    lassign [centre $inst] x y
+    lassign [nearest_leaf $leaves clk_core $x $y $means [expr {0.4 * $window}] 60 [[$iterm getNet] getName]] net distance
+    if {$net eq ""} {
+      puts [format "eco: port register %s, %.1f ps off the mean, has no leaf near the mean within 60 um" $name $off]
+      continue
+    }
+    move_clock_pin $iterm $net [format "%.1f ps off the mean, the leaf's driver %.1f um away" $off $distance]
+    incr moved_ports
+  }
+  puts "eco: [dict size $port_registers] port registers of clk_core and clk_cfg, $moved_ports moved to another leaf"
+
+  # clock pins over the slew target
+  # The tree builder stretched clk_cfg's leaf 24 over two clusters, 118 um from the configuration channel's north
+  # end to the status registers, which saw 87.0 ps at SS and 83.7 ps at TT (r28). Such a pin moves to the nearest
+  # leaf of its clock whose registers sit within 20 ps of it. The target at SS stands for the 60 ps limit at TT,
+  # since these pins' slew at TT is 0.96 times that at SS.
+  foreach inst [$block getInsts] {
+    set iterm [registers_clock $inst]
+    if {$iterm eq "NULL"} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew eq "" || $slew <= $eco_clock_slew_target} continue
+    set found [clock_arrival $iterm]
+    if {![llength $found]} continue
+    lassign [centre $inst] x y
+    lassign [nearest_leaf $leaves [lindex $found 0] $x $y [lindex $found 1] 20 30 [[$iterm getNet] getName]] net distance
+    if {$net eq ""} {
+      puts [format "eco: clock pin %s/CLK at %.1f ps has no leaf of its clock within 30 um" [$inst getName] $slew]
+      continue
+    }
+    move_clock_pin $iterm $net [format "%.1f ps of slew, the leaf's driver %.1f um away" $slew $distance]
+  }
+
+  # cells that changed, other than in flavour
+  set changed {}
+  set resized {}
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] ne $now && [flavour_swap [dict get $before $name] $now]} {
+      incr swapped
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 0] ne [lrange $now 0 0]} {
+      lappend resized $inst
+    }
+  }
+  puts "eco: cells changed: $swapped in flavour only, [llength $changed] otherwise, [llength $resized] added or resized"
+
+  # Only added and resized cells are legalized, each a site clear of its neighbours, and the rest stay where they
+  # were routed. A hold buffer legalized against a scan flop had left its scan input without an access point.
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $resized {
+    $inst setPlacementStatus PLACED
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets to route again: those of changed cells, of moved clock pins, and those that the router left with violations
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets_changed [$net getName] $net
+      }
+    }
+  }
+  # In the global router's incremental mode every cell whose master changes loses the wires of its nets, flavour
+  # swaps too, whose pins stay where they were. Those nets take their wires back from the routed DEF that the pass
+  # started from.
+  set lost {}
+  foreach net [$block getNets] {
+    if {[dict exists $routed [$net getName]] && [$net getWire] eq "NULL" && ![dict exists $nets_changed [$net getName]]} {
+      dict set lost [$net getName] $net
+    }
+  }
+  set stream [open $source_def]
+  set inside 0
+  set entry ""
+  set restored 0
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    append entry " " [string trim $line]
+    if {![string match *\; [string trim $line]]} continue
+    if {[regexp {^\s*-\s+(\S+)} $entry -> name] && [dict exists $lost $name] && [string first "+ ROUTED " $entry] >= 0} {
+      import_route [dict get $lost $name] $entry
+      dict unset lost $name
+      incr restored
+    }
+    set entry ""
+  }
+  close $stream
+  puts "eco: $restored nets took their wires back from $source_def"
+  dict for {name net} $lost {
+    puts "eco: $name lost its wires and is routed again"
+    dict set nets_changed $name $net
+  }
+  set names [lsort [dict keys $nets_changed]]
+  puts "eco: [llength $names] nets to route"
+  if {![llength $names]} break
+  foreach net [dict values $nets_changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # The changed nets are routed in windows of their own, with every other net held, as the revision B0 stage
+  # routes its spares; a detailed route of the whole top stopped on DRT-1231 and at 129 violations (r28). A held net
+  # that a violation pairs with a changed net stays a routed net in the next round, which the router may move.
+  write_db $scratch.odb
+  write_def $scratch.def
+  write_list $scratch.nets $names
+  write_groups $names
+  set near {}
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [route_round flow/eco_route.tcl $near $threads] report found
+    set violations [route_violations $report]
+    foreach name [dict keys [named_nets $report]] {
+      if {$name ni $names && $name ni $found} {
+        lappend found $name
+      }
+    }
+    puts "eco: pass $pass, round $round: $violations route violations, [llength $found] held nets beside them"
+    set found [lmap name $found {expr {$name in $near ? [continue] : $name}}]
+    # A round can only do better where it may move a held net. The router's spacings to the notch's guard strips
+    # name no other net, and it left them in every round.
+    if {![llength $found] || $round == 3} break
+    lappend near {*}$found
+  }
+  set stream [open $scratch.check.rpt]
+  set violation_report "$report[read $stream]"
+  close $stream
+  set changed_nets [splice $near]
+  puts "eco: pass $pass, [dict size $changed_nets] nets routed again, [route_violations $violation_report] violations left"
+
+  filler_placement $fillers
+  global_connect
+  check_placement
+
+  # database and DEF first, since extraction drops the router's patches
+  write_verilog $level_dir/eco.v
+  write_def $level_dir/eco.def
+  save_stage
+  set source_def $level_dir/eco.def
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/eco.spef
+  foreach corner $stage_corners {
+    read_spef -corner [dict get {SS slow TT typical FF fast} $corner] $level_dir/eco.spef
+  }
+  check_antennas -report_file $level_dir/eco_antenna.rpt
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  set clean [expr {[worst_setup] >= 0 && [worst_hold] >= 0 && ![route_violations $violation_report]}]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [net_slew $net] > 320} {
+      set clean 0
+    }
+  }
+  if {$clean} break
+}
