@@ -344,3 +344,26 @@ fill, taps or macros.
      - 9 (router); DRC clean on 706 windows
      - 3,498
      - r28_rebuild.rst
+   * - r29
+     - fce_link B0
+     - babf33e
+     - B0 stage again with the held routing's windows cut to their edge; sign-off of B0
+     - +8.11 (sign-off, B0)
+     - 0
+     - +7.7 ps (sign-off, B0)
+     - 0
+     - 0
+     - 9,147
+     - r29_top_eco.rst
+   * - r29
+     - despina_fce
+     - babf33e
+     - ECO stage of its own on r28's final extraction, routed in windows; stopped in its second
+       routing round
+     - +3.73 (flow, ECO repairs before routing)
+     -
+     - at least +4.0 ps (flow, ECO repairs before routing)
+     - 0
+     - 51 (router, round 1) and 133 (check); 1,641 in round 2
+     -
+     - r29_top_eco.rst

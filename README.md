@@ -32,7 +32,10 @@ stage's route of the whole top stood at 129 violations and was stopped, so sign-
 final stage: setup, hold, port skew, slew, clock slew and the router's rules miss, and DRC, IR
 drop (with the partitions' power), LVS, equivalence, the function checks and the partition's views
 pass. The earlier top of r24, on the flow before r28, had met setup, hold and port skew after its
-ECO (r26). Each miss stands in signoff/pending with its figure. Figures rest on the kit's
+ECO (r26). In r29 the top's ECO stage was written again to repair each of these misses on the final
+extraction and route only the changed nets in windows; its repairs met setup (+3.7 ps) and hold
+before routing, but the route around the corner region and the strip did not converge, so r28's
+final stage remains the top's best. Each miss stands in signoff/pending with its figure. Figures rest on the kit's
 typical-only SRAM models, used at every corner with 10% derates, so SRAM timing, power and IR drop
 are estimates.
 
@@ -96,11 +99,18 @@ Open:
   sign-off judges them; the write bus's inverters reach about 430 ps there, and flat timing fails
   by 149.1 ps into `u_link7` on one of them. The partition's views should carry the library's
   limit on those pins, since the constraints cannot: `set_max_transition` takes no pins (STA-0100).
-- The top's ECO stage routes the whole top again, which moves nets that it did not change: it
-  stopped on DRT-1231 at `column_wr_addr[1]/SE` (r24) and at `u_summer0.product_sum_i[16]/D`
-  (r28), nets that it had not marked, and its route ended at 84 (r24) and stood at 129 (r28)
-  violations. Routing only the changed nets with every other net held, as revision B0 does, left
-  873 to 4,409 violations at the top (r27). The cause of the missing access points is not found.
+- The top's ECO stage cannot yet route its changes. A detailed route of the whole top moved nets
+  that it had not changed, stopped on DRT-1231 at `column_wr_addr[1]/SE` (r24) and at
+  `u_summer0.product_sum_i[16]/D` (r28), and ended at 84 (r24) and stood at 129 (r28) violations;
+  the cause of the missing access points is not found. The stage of r29 repairs on the final
+  extraction (setup +3.73 ps with threshold swaps and two cells sized up, delay cells for hold,
+  larger drivers for slew, two chain ends and two `clk_cfg` registers moved to nearer leaves) and
+  routes the 111 changed nets in windows with every other net held: the west edge's window routed
+  clean, but the window around the corner region and the strip (442 x 261 um, since two status
+  nets reach `u_link6` and `u_link7`) ended its first round at 51 router violations and 133
+  spacings to held wiring, and its second round grew to 1,641 and was stopped. The misses belong in
+  the stages that cause them (r29_top_eco.rst): the next build of the top starts from its clock
+  tree stage.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
