@@ -65,7 +65,7 @@ are estimates.
 | spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.70%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) | r28 | met |
 | channels | at most 12 um | 11.664 um | r28 | met |
 | scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r28 | met |
-| CI time | about 20 minutes | 918 s (15.3 min) from a clean clone, beside the top's detailed route on 8 threads; the top's function checks (916 s) set it | `.ci/run`, r28 | met |
+| CI time | about 20 minutes | 642 s (10.7 min) from a clean clone with an empty HOME, beside the top's ECO route; 918 s in r28 beside its detailed route on 8 threads | `.ci/run`, babf33e (r29) | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -146,7 +146,7 @@ Open:
   since synthesis had merged it into a different one of two equal registers than A0's netlist and
   `equiv` failed 854 registers; and its routing step checks its wires beside the held nets as
   routed nets, since the router had not seen 7 corner spacings to special wiring. Its stage now
-  takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28. The top's B0 stage
+  takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28, and in r29 after its routing step began to cut held wiring to its windows. The top's B0 stage
   ran on r28's final stage as a trial (29 spare cells, 60 nets, no router violation); its
   sign-off, the layer XOR and release 1.0 wait for a top A0 database that passes.
 
