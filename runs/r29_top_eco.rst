@@ -105,8 +105,11 @@ M4 track), as they had in the route of the whole top.
 What follows
 ------------
 
-Setup can close without new wiring: the threshold swaps and the resizer's own swaps took it from
--42.13 to +3.73 ps with two cells sized up, and flavour swaps change no wire. The other misses need
+Setup nearly closes without new wiring: the threshold swaps and the resizer's own swaps took it
+from -42.13 to +3.73 ps with two cells sized up. A trial on the same extraction with flavour swaps
+alone (the resizer held to ``-sequence vt_swap``) stopped at -18.86 ps after 79 swaps, so the two
+size-ups in ``u_summer3`` (an AO21x1 driving 20.4 fF to ``result[1]``) and their nets' wiring are
+needed. The other misses need
 cells and wires in the crowded corner and strip, which neither a route of the whole top (r24, r27,
 r28) nor a route in windows (this run) could finish. They belong in the stages that cause them, as
 the closure plan has it: the clock tree balanced on global-route parasitics, the chain ends and the
