@@ -92,11 +92,11 @@ despina_fce-floorplan: fce_link-abstract
 despina_fce_EXTRA = $(BUILD)/fce_link/fce_link.lef
 despina_fce_CLOCK_SCRIPTS = flow/despina_fce/larger_cells.tcl flow/despina_fce/clock_wires.tcl flow/despina_fce/clock_trunk.tcl flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_balance.tcl \
   flow/despina_fce/clock_leaves.tcl flow/despina_fce/clock_reference.tcl \
-  flow/despina_fce/clock_ports.tcl
-despina_fce_ROUTE_SCRIPTS = flow/despina_fce/route_slew.tcl
+  flow/despina_fce/clock_ports.tcl flow/despina_fce/registers.tcl flow/despina_fce/clock_sinks.tcl
+despina_fce_ROUTE_SCRIPTS = flow/despina_fce/notch_tracks.tcl flow/despina_fce/route_margins.tcl flow/despina_fce/route_slew.tcl
 fce_link_ECO_SCRIPT = flow/eco.tcl
 despina_fce_ECO_SCRIPT = flow/despina_fce/eco.tcl
-despina_fce_ECO_INPUTS = flow/eco_route.tcl flow/despina_fce/larger_cells.tcl
+despina_fce_ECO_INPUTS = flow/eco_route.tcl flow/despina_fce/larger_cells.tcl flow/despina_fce/registers.tcl
 despina_fce_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/fce_link/fce_link_$(corner).lib) $(BUILD)/fce_link/clock.rpt
 
 # CI: the partition through global placement, held to its constraints, macros, supply and floorplan targets

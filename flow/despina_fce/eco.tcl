@@ -44,124 +44,7 @@ proc flavour_swap {old new} {
     && [$old_master getWidth] == [$new_master getWidth] && [$old_master getHeight] == [$new_master getHeight]}]
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# a clock pin's clock and its arrival at each corner in ps, midway between early and late as the port budgets count it
-proc clock_arrival {iterm} {
-  set found [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
-  if {![dict size $found]} {
-    return {}
-  }
-  set clock [lindex [dict keys $found] 0]
-  return [list $clock [dict map {corner time} [dict get $found $clock] {expr {$time * 1e12}}]]
-}
-
-proc registers_clock {inst} {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$inst findITerm QN] eq "NULL" || [$clock getNet] eq "NULL"} {
-    return NULL
-  }
-  return $clock
-}
-
-proc farthest {times reference} {
-  set off 0
-  dict for {corner time} $times {
-    if {[dict exists $reference $corner]} {
-      set off [expr {max($off, abs($time - [dict get $reference $corner]))}]
-    }
-  }
-  return $off
-}
-
-# leaf nets of the clock tree: nets of clock buffers that reach register clock pins, each with its clock, driver and
-# its registers' mean arrival
-proc clock_leaves {} {
-  global block
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set sums {}
-    set count 0
-    set clock ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || [registers_clock [$iterm getInst]] eq "NULL"} continue
-      set found [clock_arrival $iterm]
-      if {![llength $found]} continue
-      lassign $found clock times
-      dict for {corner time} $times {
-        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
-      }
-      incr count
-    }
-    if {$count == 0} continue
-    dict set leaves [$net getName] [list $net $driver $clock [dict map {corner sum} $sums {expr {$sum / $count}}]]
-  }
-  return $leaves
-}
-
-# the leaf of a clock nearest a point, among those whose registers' arrival is within a distance of a reference
-proc nearest_leaf {leaves clock x y reference tolerance reach exclude} {
-  global dbu
-  set best ""
-  set best_distance 1e18
-  dict for {name entry} $leaves {
-    lassign $entry net driver leaf_clock times
-    if {$name eq $exclude || $leaf_clock ne $clock || [farthest $times $reference] > $tolerance} continue
-    lassign [centre $driver] dx dy
-    set distance [expr {hypot($dx - $x, $dy - $y) / $dbu}]
-    if {$distance < $best_distance && $distance <= $reach} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-
-# The registers that a port reaches through at most four cells. OpenSTA's get_fanin stopped with signal 11 on this
-# netlist, so the search walks the database.
-proc port_registers_of {bterm} {
-  set found {}
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  set queue [list [list $net 0]]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net depth
-    if {[dict exists $seen [$net getName]] || $depth > 4} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      if {[registers_clock $inst] ne "NULL"} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} {
-          dict set found [$inst getName] $inst
-        }
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-          lappend queue [list [$other getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
+source flow/despina_fce/registers.tcl
 
 # A buffer on some loads of a net, made in the database. The resizer's insert_buffer legalized every cell of the
 # top at once, which took the wires of 215 nets that the stage had not changed.
@@ -238,6 +121,200 @@ proc named_nets {report} {
   return $found
 }
 
+# threshold flavour swaps on the worst paths
+# The flavours of a cell share its footprint and pins, so a swap needs no new wire. The clock's buffers keep their
+# flavour, since a swap on the launch side moved its flops' edge and broke hold on 28 scan paths (r21).
+proc setup_flavours {} {
+  global eco_setup_margin
+  for {set round 0} {$round < 40 && [worst_setup] < $eco_setup_margin} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set swaps 0
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [string match *DFF* $base] || [string match SDF* $base]} continue
+      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+      replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+      incr swaps
+    }
+    puts [format "eco: flavour swaps on the worst path: %d, setup now %.2f ps" $swaps [worst_setup]]
+    if {$swaps == 0} break
+  }
+}
+
+# clock regions balanced by flavour
+# The trunk's delay chains hold each register region to the mean on the tree stage's estimates. On the final
+# extraction of r28 the strip's first region (104 registers) came 76 ps before the mean at SS and the corner's
+# latest leaves 46 ps after it, so the summers' paths from the corner into the strip missed setup by 42 ps, and a
+# strip register missed the port-skew window. A chain's buffer takes a slower flavour (SL to L to R) to make its
+# region later, or a faster one to make it earlier, without a new wire. Each step tries both on every chain and
+# takes the single change that most reduces the sum of the setup, hold and port-skew misses, each taken as its worst
+# over every corner.
+proc chain_region {iterm} {
+  global region_of
+  set net [$iterm getNet]
+  set seen {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[info exists region_of($name)]} {
+      set region $region_of($name)
+      foreach visited $seen {
+        set region_of($visited) $region
+      }
+      return $region
+    }
+    lappend seen $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[regexp {^clktrunk_delay_(.+)_[0-9]+$} [$inst getName] -> region]} {
+      foreach visited $seen {
+        set region_of($visited) $region
+      }
+      return $region
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach visited $seen {
+    set region_of($visited) ""
+  }
+  return ""
+}
+
+proc clock_score {port_pins} {
+  global window
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set worst_port 0
+  foreach iterm $port_pins {
+    set found [clock_arrival $iterm]
+    if {![llength $found] || [lindex $found 0] ne "clk_core"} continue
+    set worst_port [expr {max($worst_port, [farthest [lindex $found 1] [dict map {corner time} $means {expr {$time * 1e12}}]])}]
+  }
+  set setup [worst_setup]
+  set hold [worst_hold]
+  set port [expr {$window - 1 - $worst_port}]
+  set missed [expr {min(0, $setup) + min(0, $hold) + min(0, $port)}]
+  return [list [expr {$missed + 0.01 * min($setup, $hold, $port)}] $setup $hold $worst_port]
+}
+
+proc clock_flavours {} {
+  global block window
+  set faster {R L L SL}
+  set slower {SL L L R}
+
+  # chains by region, and the port registers' clock pins
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktrunk_delay_(.+)_([0-9]+)$} [$inst getName] -> region index]} {
+      dict lappend chains $region [list $index $inst]
+    }
+  }
+  set port_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}} continue
+    dict for {name inst} [port_registers_of $bterm] {
+      lappend port_pins [$inst findITerm CLK]
+    }
+  }
+
+  # each region's registers
+  set members {}
+  foreach inst [$block getInsts] {
+    set iterm [registers_clock $inst]
+    if {$iterm eq "NULL"} continue
+    set region [chain_region $iterm]
+    if {$region ne ""} {
+      dict lappend members $region $iterm
+    }
+  }
+
+  set score [clock_score $port_pins]
+  puts [format "eco: clock regions: score %.2f ps (setup %.2f, hold %.2f, worst port register %.1f ps off the mean)" {*}$score]
+  for {set step 0} {$step < 40} {incr step} {
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set best {}
+    dict for {region stages} $chains {
+      if {![dict exists $members $region]} continue
+
+      # the region's mean offset at the slow corner, for the report
+      set sum 0
+      set count 0
+      foreach iterm [dict get $members $region] {
+        set found [clock_arrival $iterm]
+        if {![llength $found]} continue
+        set sum [expr {$sum + [dict get [lindex $found 1] slow]}]
+        incr count
+      }
+      if {$count == 0} continue
+      set offset [expr {$sum / $count - [dict get $means slow] * 1e12}]
+
+      # both ways: the first stage that can be made slower, and the first that can be made faster
+      foreach table [list $slower $faster] {
+        foreach stage [lsort -integer -index 0 $stages] {
+          set inst [lindex $stage 1]
+          set master [[$inst getMaster] getName]
+          if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour] || ![dict exists $table $flavour]} continue
+          set next ${base}_ASAP7_75t_[dict get $table $flavour]
+          replace_cell [$inst getName] $next
+          set trial [clock_score $port_pins]
+          replace_cell [$inst getName] $master
+          if {[lindex $trial 0] > [lindex $score 0] + 0.2 && ($best eq "" || [lindex $trial 0] > [lindex $best 0])} {
+            set best [list {*}$trial $inst $next $region $offset]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best value setup hold port inst next region offset
+    replace_cell [$inst getName] $next
+    set score [lrange $best 0 3]
+    puts [format "eco: clock region %s, %.1f ps from the mean at SS: %s to %s, score %.2f ps (setup %.2f, hold %.2f, port %.1f)" \
+      $region $offset [$inst getName] $next $value $setup $hold $port]
+  }
+}
+
+# hold by slower flavours
+# A data cell on the worst hold path of an endpoint under the margin takes the next slower flavour (SL to L, L to
+# R) while the endpoint keeps the setup margin.
+proc hold_flavours {} {
+  global eco_setup_margin eco_hold_margin
+  set slower {SL L L R}
+  set swaps 0
+  for {set round 0} {$round < 200 && [worst_hold] < $eco_hold_margin} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+    set endpoint [get_property $path_end endpoint]
+    set changed 0
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour] || [string match *DFF* $base] || [string match SDF* $base]} continue
+      set next ${base}_ASAP7_75t_[dict get $slower $flavour]
+      if {[[ord::get_db] findMaster $next] eq "NULL"} continue
+      set hold [get_property $endpoint slack_min]
+      replace_cell [$inst getName] $next
+      if {[get_property $endpoint slack_max] < $eco_setup_margin || [get_property $endpoint slack_min] <= $hold} {
+        replace_cell [$inst getName] $master
+        continue
+      }
+      incr changed
+    }
+    incr swaps $changed
+    if {$changed == 0} break
+  }
+  puts [format "eco: hold flavour swaps: %d, hold now %.2f ps" $swaps [worst_hold]]
+}
+
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fillers {}
 foreach flavour {L R SL} {
@@ -247,6 +324,81 @@ set source_def $level_dir/final.def
 set stream [open $level_dir/route_drc.rpt]
 set violation_report [read $stream]
 close $stream
+
+# what still needs new cells or wires after the flavour swaps: router violations, slew over the limit, timing, port
+# registers off the mean and clock pins over their slew target
+proc wire_repairs {} {
+  global block violation_report eco_slew_limit eco_clock_slew_target window
+  set needed {}
+  if {[route_violations $violation_report]} {
+    lappend needed "[route_violations $violation_report] route violations"
+  }
+  if {[worst_setup] < 1 || [worst_hold] < 1} {
+    lappend needed [format "setup %.2f ps, hold %.2f ps" [worst_setup] [worst_hold]]
+  }
+  set slews 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [net_slew $net] > $eco_slew_limit} {
+      incr slews
+    }
+  }
+  if {$slews} {
+    lappend needed "$slews nets over $eco_slew_limit ps of slew"
+  }
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set means [dict map {corner time} $means {expr {$time * 1e12}}]
+  set ports 0
+  set clocks 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}} continue
+    dict for {name inst} [port_registers_of $bterm] {
+      set found [clock_arrival [$inst findITerm CLK]]
+      if {[llength $found] && [lindex $found 0] eq "clk_core" && [farthest [lindex $found 1] $means] > $window - 1} {
+        incr ports
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set iterm [registers_clock $inst]
+    if {$iterm eq "NULL"} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $eco_clock_slew_target} {
+      incr clocks
+    }
+  }
+  if {$ports} {
+    lappend needed "$ports port registers off the mean"
+  }
+  if {$clocks} {
+    lappend needed "$clocks clock pins over $eco_clock_slew_target ps"
+  }
+  return $needed
+}
+
+# Flavour swaps come first, outside the global router's incremental mode, where every net keeps its wires. Where they
+# are enough, the stage writes its database with the routed wiring unchanged.
+clock_flavours
+setup_flavours
+hold_flavours
+set needed [wire_repairs]
+if {![llength $needed]} {
+  puts "eco: flavour swaps alone met every target, no wire changed"
+  write_verilog $level_dir/eco.v
+  write_def $level_dir/eco.def
+  save_stage
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/eco.spef
+  foreach corner $stage_corners {
+    read_spef -corner [dict get {SS slow TT typical FF fast} $corner] $level_dir/eco.spef
+  }
+  check_antennas -report_file $level_dir/eco_antenna.rpt
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  exit
+}
+puts "eco: after the flavour swaps: [join $needed {, }]"
 
 # The resizer's moves report to the global router, which crashed in SizeUpMove (signal 11 in addDirtyNet) unless
 # its incremental mode had been started. The mode is never ended, since ending it routes every net around a changed
@@ -270,27 +422,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   puts "eco: [dict size $nets_changed] nets named by [route_violations $violation_report] route violations"
   remove_fillers
 
-  # threshold flavour swaps on the worst paths
-  # The flavours of a cell share its footprint and pins, so a swap needs no new wire. The clock's buffers keep their
-  # flavour, since a swap on the launch side moved its flops' edge and broke hold on 28 scan paths (r21).
-  for {set round 0} {$round < 40 && [worst_setup] < $eco_setup_margin} {incr round} {
-    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    set swaps 0
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "" || $iterm eq "NULL"} continue
-      set inst [$iterm getInst]
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [string match *DFF* $base] || [string match SDF* $base]} continue
-      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
-      replace_cell [$inst getName] ${base}_ASAP7_75t_SL
-      incr swaps
-    }
-    puts [format "eco: flavour swaps on the worst path: %d, setup now %.2f ps" $swaps [worst_setup]]
-    if {$swaps == 0} break
-  }
+  setup_flavours
 
   # setup by sizing alone, so that every net keeps its extracted parasitics
   if {[worst_setup] < $eco_setup_margin} {
@@ -396,7 +528,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set leaves [clock_leaves]
   set port_registers {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n}} continue
+    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}} continue
     set port_registers [dict merge $port_registers [port_registers_of $bterm]]
   }
   set moved_ports 0

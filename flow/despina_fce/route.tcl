@@ -19,7 +19,7 @@ set clock_cluster_diameter 40
 set clock_tree_options {}
 set clock_tree_before {flow/despina_fce/clock_wires.tcl flow/despina_fce/clock_trunk.tcl}
 set clock_tree_after {flow/despina_fce/clock_spares.tcl flow/despina_fce/clock_leaves.tcl flow/despina_fce/clock_balance.tcl
-  flow/despina_fce/clock_ports.tcl}
+  flow/despina_fce/clock_ports.tcl flow/despina_fce/clock_sinks.tcl}
 
 # hold: repaired at the fast corner with a margin for the change from estimated to extracted wires, and for the
 # few ps that a partition's hold reads worse in flat timing than alone
@@ -40,7 +40,7 @@ set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 # stopped it with EST-0104 (inconsistent parasitics), even with their nets routed and estimated first, and set
 # after the repair they left setup at -146 ps (r22).
 set route_repair 1
-set route_repair_before {flow/despina_fce/clock_reference.tcl}
+set route_repair_before {flow/despina_fce/clock_reference.tcl flow/despina_fce/route_margins.tcl}
 
 # Slew: 31 pins of r24 passed the limit on the extraction, up to 472 ps, behind small drivers on long nets of the
 # spine and the strip, where the estimate at global route had passed them (r26). A second round repairs the nets
@@ -83,6 +83,7 @@ proc load_stage {name} {
     estimate_parasitics -placement
   }
   if {$::env(STAGE) eq "groute"} {
+    uplevel #0 {source flow/despina_fce/notch_tracks.tcl}
     set ::clock_tree_built 0
     read_sdc constraints/$level.func.sdc
     set ::clock_tree_built 1
