@@ -199,7 +199,9 @@ proc clock_score {port_pins} {
   set setup [worst_setup]
   set hold [worst_hold]
   set port [expr {$window - 1 - $worst_port}]
-  set missed [expr {min(0, $setup) + min(0, $hold) + min(0, $port)}]
+  # A hold miss counts twice, since data cells of a faster flavour win back setup more readily than slower ones
+  # win back hold.
+  set missed [expr {min(0, $setup) + 2 * min(0, $hold) + min(0, $port)}]
   return [list [expr {$missed + 0.01 * min($setup, $hold, $port)}] $setup $hold $worst_port]
 }
 

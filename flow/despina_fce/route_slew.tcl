@@ -108,7 +108,9 @@ foreach net $missed {
     puts [format "slew: %s at %.0f ps, no row between its driver and its far loads" [$net getName] $start_slew]
     continue
   }
-  set name route_split_[incr split]
+  # names go on from those of an earlier round
+  while {[$block findInst route_split_[incr split]] ne "NULL"} {}
+  set name route_split_$split
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $route_split_buffer] $name]
   $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
