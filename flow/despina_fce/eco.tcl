@@ -282,6 +282,86 @@ proc clock_flavours {} {
   }
 }
 
+# ports beside a supply strap
+# A receive pin on M3 whose column touched the edge of a VDD strap's via stack left a spacing that the router could
+# not clear in r28 or r30 (rx3_data[16] at x 705.816 um, beside the M5 strap that ends under the notch). A pin whose
+# column comes within its layer's spacing of a strap of its own direction, above its layer and ending within 0.5 um
+# of the pin, moves along its edge by whole tracks to the nearest place that keeps that spacing from every such strap,
+# where a route violation names its net. Eleven other receive pins stand as close under strap ends and routed clean.
+proc pins_beside_straps {} {
+  global block tech
+  set found {}
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        lappend straps $box
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set upright [expr {[$layer getDirection] eq "VERTICAL"}]
+        set pitch [$layer getPitch]
+        set from [expr {$upright ? [$box xMin] : [$box yMin]}]
+        set to [expr {$upright ? [$box xMax] : [$box yMax]}]
+        set barred {}
+        foreach strap $straps {
+          set strap_layer [$strap getTechLayer]
+          if {[$strap_layer getRoutingLevel] <= [$layer getRoutingLevel] || [$strap_layer getDirection] ne [$layer getDirection]} continue
+          if {$upright} {
+            if {[$strap yMax] < [$box yMin] - 500 || [$strap yMin] > [$box yMax] + 500} continue
+            lappend barred [list [expr {[$strap xMin] - [$layer getSpacing]}] [expr {[$strap xMax] + [$layer getSpacing]}]]
+          } else {
+            if {[$strap xMax] < [$box xMin] - 500 || [$strap xMin] > [$box xMax] + 500} continue
+            lappend barred [list [expr {[$strap yMin] - [$layer getSpacing]}] [expr {[$strap yMax] + [$layer getSpacing]}]]
+          }
+        }
+        set step ""
+        foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+          set shift [expr {$offset * $pitch}]
+          set free 1
+          foreach interval $barred {
+            if {$to + $shift > [lindex $interval 0] && $from + $shift < [lindex $interval 1]} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set step $shift
+            break
+          }
+        }
+        if {$step eq "" || $step == 0} continue
+        lappend found [list $bterm $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $upright $step]
+      }
+    }
+  }
+  return $found
+}
+
+proc move_pins {moves} {
+  global block nets_changed
+  foreach move $moves {
+    lassign $move bterm bpin layer x0 y0 x1 y1 upright step
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    if {$upright} {
+      odb::dbBox_create $bpin $layer [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1
+    } else {
+      odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $step}] $x1 [expr {$y1 + $step}]
+    }
+    $bpin setPlacementStatus $status
+    set net [$bterm getNet]
+    dict set nets_changed [$net getName] $net
+    puts [format "eco: pin %s moves %.3f um along its edge, clear of a supply strap" [$bterm getName] [expr {$step / 1000.0}]]
+  }
+}
+
 # hold by slower flavours
 # A data cell on the worst hold path of an endpoint under the margin takes the next slower flavour (SL to L, L to
 # R) while the endpoint keeps the setup margin.
@@ -421,6 +501,9 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     }
   }
   set nets_changed [named_nets $violation_report]
+  move_pins [lmap move [pins_beside_straps] {
+    expr {[dict exists $nets_changed [[[lindex $move 0] getNet] getName]] ? $move : [continue]}
+  }]
   puts "eco: [dict size $nets_changed] nets named by [route_violations $violation_report] route violations"
   remove_fillers
 
