@@ -140,8 +140,8 @@ balanced to the partitions' own insertion.
 
 The insertion delays below are the clock arrival at the top's registers, with the mean that the
 port budgets count from. SS and FF come from the clock report (``scripts/clock_report.tcl``) on the
-flow's extraction, and TT from the sign-off run, both on the top of run r24 after its ECO stage
-(r26). The sign-off run read the same means at SS and FF to within 0.1 ps.
+flow's extraction, and the means at every corner from the sign-off run, both on the top of run r30
+after its ECO stage. The two agree on the means at SS and FF to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -155,49 +155,49 @@ flow's extraction, and TT from the sign-off run, both on the top of run r24 afte
      - run
    * - ``clk_core``
      - SS
-     - 852.0
-     - 886.0
-     - 1,122.6
-     - r24, clock report
+     - 835.6
+     - 882.9
+     - 1,117.8
+     - r30, clock report
    * - ``clk_core``
      - TT
      -
-     - 679.3
+     - 675.0
      -
-     - r26, sign-off run
+     - r30, sign-off run
    * - ``clk_core``
      - FF
-     - 535.5
-     - 557.8
-     - 702.2
-     - r24, clock report
+     - 530.9
+     - 553.2
+     - 689.4
+     - r30, clock report
    * - ``clk_cfg``
      - SS
-     - 158.8
-     - 171.8
-     - 187.1
-     - r24, clock report
+     - 158.0
+     - 169.6
+     - 180.0
+     - r30, clock report
    * - ``clk_cfg``
      - TT
      -
-     - 127.7
+     - 126.4
      -
-     - r26, sign-off run
+     - r30, sign-off run
    * - ``clk_cfg``
      - FF
-     - 90.2
-     - 103.7
-     - 116.1
-     - r24, clock report
+     - 91.0
+     - 103.1
+     - 113.1
+     - r30, clock report
 
-A chip register that launches into ``tx0_data``, for example, must therefore see its edge 886.0 ps
-after the same edge reaches the ``clk_core`` pin at SS, 679.3 ps after it at TT and 557.8 ps after
+A chip register that launches into ``tx0_data``, for example, must therefore see its edge 882.9 ps
+after the same edge reaches the ``clk_core`` pin at SS, 675.0 ps after it at TT and 553.2 ps after
 it at FF. The chip's balance has to be checked at each corner against that corner's figure,
 because the chip's own tree need not change in the same proportion as the block's. Every port
-register lies within 28.3 ps of the mean at SS, 22.6 ps at TT and 24.5 ps at FF (r26).
+register lies within 20.1 ps of the mean at SS, 19.2 ps at TT and 19.3 ps at FF (r30).
 
-Inside the block the partitions' flip-flops see ``clk_core`` at 871.7 to 971.3 ps at SS and 561.3
-to 621.6 ps at FF (r24). This is the arrival at each partition's clock pin plus the partition's
+Inside the block the partitions' flip-flops see ``clk_core`` at 880.5 to 913.8 ps at SS and 562.2
+to 578.5 ps at FF (r30). This is the arrival at each partition's clock pin plus the partition's
 mean insertion of 286.6 ps at SS and 171.5 ps at FF on the extraction of r21's ECO (TT not
 measured). The insertion matters only for timing across both levels, since no partition register
 is on a port path.

@@ -367,3 +367,15 @@ fill, taps or macros.
      - 51 (router, round 1) and 133 (check); 1,641 in round 2
      -
      - r29_top_eco.rst
+   * - r30
+     - despina_fce
+     - 3f48c69
+     - rebuilt from the clock tree stage; ECO stage by threshold flavour on the final extraction
+       (16 clock-chain buffers, 36 data cells) and one receive pin moved; SIGNOFF PASS
+     - +4.23 (sign-off, ECO)
+     - 0
+     - +8.27 ps (sign-off, ECO)
+     - 0
+     - 0 (router, ECO); 1 after detailed routing
+     - 3,522
+     - r30_top_rebuild.rst

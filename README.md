@@ -16,28 +16,26 @@ east edges, the four 128x64 macros at the north, signal wiring on M2 to M5.
 
 ![despina_fce routed](runs/despina_fce_routed.png)
 
-The routed top (run r28, 830 x 417 um, final stage): eight partitions, the spine between the rows
+The routed top (run r30, 830 x 417 um, ECO stage): eight partitions, the spine between the rows
 with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. RTL is frozen (see the specification, *Outline at RTL freeze*);
-since then the shaper's frame queue was rewritten for the reason given in run r17, and each
-partition's reset register at the top was kept apart for the reason given in r26. Both levels were
-built again from a clean checkout on a new machine in r28. The partition repeated r21 figure for
-figure, and both of its configurations give **SIGNOFF PASS**: A0, and B0 built from spare cells by
-the metal-only ECO. The top was built with a clock tree estimated on each direction's own layer,
-clock leaves checked for slew after the tree, and two repair rounds at global route. Its ECO
-stage's route of the whole top stood at 129 violations and was stopped, so sign-off judged its
-final stage: setup, hold, port skew, slew, clock slew and the router's rules miss, and DRC, IR
-drop (with the partitions' power), LVS, equivalence, the function checks and the partition's views
-pass. The earlier top of r24, on the flow before r28, had met setup, hold and port skew after its
-ECO (r26). In r29 the top's ECO stage was written again to repair each of these misses on the final
-extraction and route only the changed nets in windows; its repairs met setup (+3.7 ps) and hold
-before routing, but the route around the corner region and the strip did not converge, so r28's
-final stage remains the top's best. Each miss stands in signoff/pending with its figure. Figures rest on the kit's
-typical-only SRAM models, used at every corner with 10% derates, so SRAM timing, power and IR drop
-are estimates.
+The design is **not signed off**: both levels give **SIGNOFF PASS**, but the project's flat timing
+of both levels fails hold by 4.5 ps, and revision B0 of the top has not been built on the passing
+A0 database. RTL is frozen (see the specification, *Outline at RTL freeze*); since then the
+shaper's frame queue was rewritten for the reason given in run r17, and each partition's reset
+register at the top was kept apart for the reason given in r26. The partition, rebuilt from a clean
+checkout in r28 with r21's figures, gives SIGNOFF PASS in A0 and in B0, built from spare cells by
+the metal-only ECO. In r30 the top was built again from its clock tree stage with r28's misses
+repaired in the stages that caused them, and its ECO stage balanced the clock regions and the worst
+paths by threshold flavour on the final extraction, with no new cell and one net routed again: its
+sign-off run gave SIGNOFF PASS (setup +4.2 ps, hold +8.3 ps), recorded in runs/signoff.csv. Flat
+timing on those databases misses hold at SS on 12 paths from `u_link6` into the strip's return
+stage, which the partition's views read 12 ps faster; the ECO stage now adds that margin, which
+passed flat timing in a trial on the same final database, and its sign-off is the next run. Each
+open item stands in signoff/pending with its figure. Figures rest on the kit's typical-only SRAM
+models, used at every corner with 10% derates, so SRAM timing, power and IR drop are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -47,24 +45,24 @@ are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps; B0 setup +8.1 ps, hold +7.7 ps | sign-off of r28 (r21's figures), 154c941 | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup -42.1 ps at SS on 16 endpoints (`u_summer3.product_sum_q[15]` to `u_summer3.result[1]`); hold -12.7 ps at FF on 9 transmit inputs (`tx0_data[17]`) and -4.8 ps at SS on two strip registers (`u_return6.stage_data[25]` to `return_data[217]`); r26 had met both on r24's ECO database | sign-off of r28's final stage, 5a6708c | **miss** |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | func SS setup -149.1 ps (`column_wr_data[288]` into `u_link7`, a write-bus inverter whose slew at the partition's pin nothing limits) and -42.1 ps on the summers; hold -4.8 ps (SS) and -5.2 ps (FF) on the two strip registers; shift setup passes; the partitions' resets no longer appear | `scripts/flat_timing.tcl` on r28's final extraction of the top and the partition's ECO extraction | **miss** |
-| router violations | 0 | fce_link 0, its B0 0; top 9 after 30 iterations (M3 spacing at the notch's guard strips), and 129 in the ECO stage's route of the whole top | r28 | met at the partition |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels: the partition and its B0 in full, the top's final stage of r28 with the deck on 706 of its 3,528 windows | sign-off of r28 | met |
-| slew | Liberty limits | fce_link none over; top 23 pins at SS up to 474.6 ps, 14 at TT, 12 at FF, against 320 ps | sign-off of r28 | met at the partition |
-| clock slew | 60 ps at TT | fce_link 46.3 ps, none over; top 83.7 ps on 2 of 2,990 pins (`u_status.acknowledge_sync`); the leaves of 20 registers that missed in r26 now pass | sign-off of r28 | met at the partition, **miss** at the top |
-| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 75.9 ps (SS) and 53.3 ps (TT) on 2 of 215 port registers (`u_return6.stage_data[23]`, early), the rest within | sign-off of r28 | met at the partition |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +8.3 ps | sign-off of r30's ECO stage, 3f48c69 | met |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | hold -4.5 ps at SS in both modes on 12 paths from `u_link6` into `u_return6`; setup passes (+59.2 ps across the partition boundary, the write bus included) and FF passes; +3.3 ps at SS with the ECO stage's partition-fed hold margin, in a trial on the same final database | `scripts/flat_timing.tcl` on r30's ECO extraction (3f48c69) and the partition's ECO extraction | **miss** |
+| router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage | r28, r30 | met |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels: the partition and its B0 in full, the top's ECO stage of r30 with the deck on 706 of its 3,528 windows | sign-off of r28 and r30 | met |
+| slew | Liberty limits | none over at either level | sign-off of r28 (fce_link) and r30 (top) | met |
+| clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps) | sign-off of r28 and r30 | met |
+| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top within, 19.6 ps at worst on the flow's extraction | sign-off of r28 and r30 | met |
 | IR drop, fce_link | 1.0% inside a partition | 0.37% at 72.8 mW | r21 | met |
-| IR drop, despina_fce | 2.0% at the top | 1.20% on VDD and VSS at 593 mW, the partitions' power included | sign-off of r28 | met |
-| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 831.9 to 1,140.1 ps (mean 909.9 ps), partition flops 871.8 to 934.8 ps at SS | `scripts/clock_report.tcl`, r28 | reported |
+| IR drop, despina_fce | 2.0% at the top | within 2.0% at 593 mW, the partitions' power included (1.20% in r28) | sign-off of r30 | met |
+| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 835.6 to 1,117.8 ps (mean 882.9 ps), partition flops 880.5 to 913.8 ps at SS | `scripts/clock_report.tcl`, r28 and r30 | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r28 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.86% (fce_link), 17.16% (top) | `scripts/check_layout.tcl`, r28 | met |
+| SLVT share | at most 28% of cells | 8.86% (fce_link, r28), 17.13% (top, r30) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um; top 2.70%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) | r28 | met |
+| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um (r28); top 2.69%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) (r30) | `scripts/check_layout.tcl` | met |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r28 | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r28 and r30 | met |
 | CI time | about 20 minutes | 642 s (10.7 min) from a clean clone with an empty HOME, beside the top's ECO route; 918 s in r28 beside its detailed route on 8 threads | `.ci/run`, babf33e (r29) | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
@@ -80,37 +78,34 @@ project's own checks: scan flush, four-state simulation, reset paths, clock repo
 flat timing and the layer XOR below M1, each seen to fail on its bad input in tests/cases. The
 partition, rebuilt from a clean checkout in r28 with r21's figures, passes its full sign-off run
 (SIGNOFF PASS, recorded in runs/signoff.csv) and its layout targets and scan flush, and so does its
-revision B0; its ECO stage met setup with five threshold swaps that change no wire. CI passes in
-about 15 minutes (r28). Revision B0's RTL and bench patches, its
+revision B0; its ECO stage met setup with five threshold swaps that change no wire. The top passes
+its sign-off run on r30's ECO stage (SIGNOFF PASS, recorded in runs/signoff.csv), and its layout
+targets, scan flush, four-state simulation, reset-path check and clock report pass on the same
+databases. CI passes in about 11 minutes (r29). Revision B0's RTL and bench patches, its
 runs and its sign-off configurations pass lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The top of r28 fails sign-off on its final stage (setup -42.1 ps, hold -12.7 ps, port skew
-  75.9 ps on 2 registers, 23 slew pins, 2 clock pins over the clock slew limit, 9 router
-  spacings). Two causes stand out. On the global routes the east arm of the clock trunk reads
-  its nets 15 to 33% heavier and half again slower than the tree's estimate, so the strip's
-  registers come about 75 ps after the corner's; chains set again on the global routes, inside or
-  outside the incremental routing, stop the repair with EST-0104, so the tree must be balanced on
-  global-route parasitics in its own stage. And the two repair rounds at global route do not
-  converge on slew, because each round's nets are routed again longer than its repair assumed.
+- Flat timing of both levels on r30 misses hold by 4.5 ps at SS on 12 paths from `u_link6`'s
+  outputs into `u_return6`'s first stage, which the partition's views read 12 ps faster than flat
+  timing. The ECO stage now gives the registers that the partitions feed 12 ps more hold margin;
+  in a trial on r30's final database it ended at setup +4.23 ps and hold +4.06 ps and flat timing
+  passed every run, but that stage's database has not been signed off (r30_top_rebuild.rst).
+- The global router's parasitics of the eastern clock trunk read about twice the extraction's
+  capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
+  repairs on the global routes see the strip's registers late and put hold buffers on paths that
+  the extraction finds short of setup (an HB4xp67 of 112 ps into `u_summer3.result[4]`). The ECO
+  stage's balance by flavour on the extraction recovers it (r30); the cause in the global routes
+  is not found.
 - The partitions' input pins carry no slew limit in their timing views, so neither the repair nor
-  sign-off judges them; the write bus's inverters reach about 430 ps there, and flat timing fails
-  by 149.1 ps into `u_link7` on one of them. The partition's views should carry the library's
-  limit on those pins, since the constraints cannot: `set_max_transition` takes no pins (STA-0100).
-- The top's ECO stage cannot yet route its changes. A detailed route of the whole top moved nets
-  that it had not changed, stopped on DRT-1231 at `column_wr_addr[1]/SE` (r24) and at
-  `u_summer0.product_sum_i[16]/D` (r28), and ended at 84 (r24) and stood at 129 (r28) violations;
-  the cause of the missing access points is not found. The stage of r29 repairs on the final
-  extraction (setup +3.73 ps with threshold swaps and two cells sized up, delay cells for hold,
-  larger drivers for slew, two chain ends and two `clk_cfg` registers moved to nearer leaves) and
-  routes the 111 changed nets in windows with every other net held: the west edge's window routed
-  clean, but the window around the corner region and the strip (442 x 261 um, since two status
-  nets reach `u_link6` and `u_link7`) ended its first round at 51 router violations and 133
-  spacings to held wiring, and its second round grew to 1,641 and was stopped. The misses belong in
-  the stages that cause them (r29_top_eco.rst): the next build of the top starts from its clock
-  tree stage.
+  sign-off judges them; the top's repair now splits the write bus's long nets (r30), and flat
+  timing passes setup across the boundary, but the views should still carry the library's limit
+  on those pins, since the constraints cannot (`set_max_transition` takes no pins, STA-0100).
+- The top's ECO stage routes only small changes: in r30 one net in a window of 31 um. The windows
+  of r29 around the corner region and the strip (111 changed nets) did not converge, and the cause
+  of the missing access points that stopped a route of the whole top (DRT-1231, r24 and r28) is
+  not found.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
@@ -147,8 +142,8 @@ Open:
   `equiv` failed 854 registers; and its routing step checks its wires beside the held nets as
   routed nets, since the router had not seen 7 corner spacings to special wiring. Its stage now
   takes three rounds, the limit it allows. It gave SIGNOFF PASS again in r28, and in r29 after its routing step began to cut held wiring to its windows. The top's B0 stage
-  ran on r28's final stage as a trial (29 spare cells, 60 nets, no router violation); its
-  sign-off, the layer XOR and release 1.0 wait for a top A0 database that passes.
+  ran on r28's final stage as a trial (29 spare cells, 60 nets, no router violation); it has not
+  run on r30's passing A0 database, so its sign-off, the layer XOR and release 1.0 are open.
 
 ## Building and testing
 
