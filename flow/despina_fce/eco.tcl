@@ -457,6 +457,37 @@ proc wire_repairs {} {
   return $needed
 }
 
+# hold margin at the partitions' outputs
+# The partition's timing view reads a path from its output register a few ps faster than flat timing does: after
+# the clock balance of r30, sign-off passed hold at +8.27 ps, while flat timing of both levels read -4.5 ps from
+# u_link6's outputs into u_return6's first stage at SS. The registers that a partition output reaches through at
+# most two cells take 12 ps more hold uncertainty in this stage, which gave +3.3 ps there in flat timing.
+set eco_partition_hold_margin 12
+set fed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set queue [list [list [$iterm getNet] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net depth
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock]} continue
+        if {[registers_clock $cell] ne "NULL"} {
+          dict set fed [$cell getName] 1
+        } elseif {$depth < 2 && [$cell getFirstOutput] ne "NULL" && [[$cell getFirstOutput] getNet] ne "NULL"} {
+          lappend queue [list [[$cell getFirstOutput] getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $eco_partition_hold_margin}] [lmap name [dict keys $fed] {sta::find_pin "$name/CLK"}]
+puts "eco: [dict size $fed] registers fed by the partitions take $eco_partition_hold_margin ps more hold margin"
+
 # Flavour swaps come first, outside the global router's incremental mode, where every net keeps its wires. Where they
 # are enough, the stage writes its database with the routed wiring unchanged.
 clock_flavours
