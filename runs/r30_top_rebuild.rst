@@ -180,10 +180,14 @@ write bus is gone with the split buffers), and FF passes.
 A trial of the ECO stage on the same final database, with the registers that a partition output
 reaches through at most two cells given 12 ps more hold uncertainty, ended at setup +4.23 ps and
 hold +4.06 ps with the same single routed net, and flat timing then passed every run (hold +3.3 ps
-on those paths at SS). The stage now carries that margin; its database has not been signed off.
+on those paths at SS). The stage now carries that margin (commit 1ce8f9a). Built through make, it
+gave the trial's figures, and ``signoff run --only slack,clocks,electrical,routing`` on it passed
+all four checks (setup +4.23 ps, hold +11.08 ps, as sign-off reads them), as did flat timing's
+runs (func and shift at SS and FF, `make flat-timing`). The full sign-off run of that database has not run.
 
 What was not run
 ----------------
 
-Revision B0 of the top on this A0 database, its sign-off and the layer XOR, and the sign-off of
-the ECO stage with the partition-fed hold margin. The partition was not built again.
+Revision B0 of the top on this A0 database, its sign-off and the layer XOR, and a full sign-off
+run of the ECO stage with the partition-fed hold margin (only slack, clocks, electrical and routing
+ran on it). The partition was not built again.

@@ -379,3 +379,15 @@ fill, taps or macros.
      - 0 (router, ECO); 1 after detailed routing
      - 3,522
      - r30_top_rebuild.rst
+   * - r30
+     - despina_fce
+     - 1ce8f9a
+     - ECO stage again with 12 ps more hold margin at the registers that the partitions feed;
+       sign-off of slack, clocks, electrical and routing only, and flat timing
+     - +4.23 (sign-off, ECO)
+     - 0
+     - +11.08 ps (sign-off, ECO)
+     - 0
+     - 0 (router, ECO)
+     - 3,522
+     - r30_top_rebuild.rst

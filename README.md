@@ -21,9 +21,9 @@ with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
-The design is **not signed off**: both levels give **SIGNOFF PASS**, but the project's flat timing
-of both levels fails hold by 4.5 ps, and revision B0 of the top has not been built on the passing
-A0 database. RTL is frozen (see the specification, *Outline at RTL freeze*); since then the
+The design is **not signed off**: both levels give **SIGNOFF PASS**, but flat timing of both levels
+passes only on a later ECO database whose full sign-off run has not been made, and revision B0 of
+the top has not been built on a passing A0 database. RTL is frozen (see the specification, *Outline at RTL freeze*); since then the
 shaper's frame queue was rewritten for the reason given in run r17, and each partition's reset
 register at the top was kept apart for the reason given in r26. The partition, rebuilt from a clean
 checkout in r28 with r21's figures, gives SIGNOFF PASS in A0 and in B0, built from spare cells by
@@ -32,8 +32,9 @@ repaired in the stages that caused them, and its ECO stage balanced the clock re
 paths by threshold flavour on the final extraction, with no new cell and one net routed again: its
 sign-off run gave SIGNOFF PASS (setup +4.2 ps, hold +8.3 ps), recorded in runs/signoff.csv. Flat
 timing on those databases misses hold at SS on 12 paths from `u_link6` into the strip's return
-stage, which the partition's views read 12 ps faster; the ECO stage now adds that margin, which
-passed flat timing in a trial on the same final database, and its sign-off is the next run. Each
+stage, which the partition's views read 12 ps faster. The ECO stage now adds that margin (commit
+1ce8f9a): on its database flat timing passes every run, and sign-off's slack, clocks, electrical
+and routing checks pass (setup +4.2 ps, hold +11.1 ps), but its full sign-off run is the next one. Each
 open item stands in signoff/pending with its figure. Figures rest on the kit's typical-only SRAM
 models, used at every corner with 10% derates, so SRAM timing, power and IR drop are estimates.
 
@@ -46,7 +47,7 @@ models, used at every corner with 10% derates, so SRAM timing, power and IR drop
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps; B0 setup +8.1 ps, hold +7.7 ps | sign-off of r28 (r21's figures), 154c941 | met |
 | timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +8.3 ps | sign-off of r30's ECO stage, 3f48c69 | met |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | hold -4.5 ps at SS in both modes on 12 paths from `u_link6` into `u_return6`; setup passes (+59.2 ps across the partition boundary, the write bus included) and FF passes; +3.3 ps at SS with the ECO stage's partition-fed hold margin, in a trial on the same final database | `scripts/flat_timing.tcl` on r30's ECO extraction (3f48c69) and the partition's ECO extraction | **miss** |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF (hold +3.3 ps at SS, setup +59.2 ps across the partition boundary) on the ECO stage with the partition-fed hold margin; on the signed-off database of 3f48c69 hold missed by 4.5 ps at SS | `scripts/flat_timing.tcl` on r30's ECO extraction (1ce8f9a) and the partition's ECO extraction | met, full sign-off of that database open |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage | r28, r30 | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels: the partition and its B0 in full, the top's ECO stage of r30 with the deck on 706 of its 3,528 windows | sign-off of r28 and r30 | met |
 | slew | Liberty limits | none over at either level | sign-off of r28 (fce_link) and r30 (top) | met |
@@ -87,11 +88,10 @@ Review case C5 is closed as no fault: port budgets count from the mean clock arr
 
 Open:
 
-- Flat timing of both levels on r30 misses hold by 4.5 ps at SS on 12 paths from `u_link6`'s
-  outputs into `u_return6`'s first stage, which the partition's views read 12 ps faster than flat
-  timing. The ECO stage now gives the registers that the partitions feed 12 ps more hold margin;
-  in a trial on r30's final database it ended at setup +4.23 ps and hold +4.06 ps and flat timing
-  passed every run, but that stage's database has not been signed off (r30_top_rebuild.rst).
+- The top's database of commit 1ce8f9a, whose ECO stage gives the registers that the partitions
+  feed 12 ps more hold margin, passes flat timing in every run and sign-off's slack, clocks,
+  electrical and routing checks, but has had no full sign-off run; the full SIGNOFF PASS is on the
+  database of 3f48c69, whose flat timing missed hold by 4.5 ps at SS (r30_top_rebuild.rst).
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
