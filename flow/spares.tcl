@@ -344,9 +344,10 @@ proc beyond {centres} {
 set points [choose [lrepeat [llength $samples] 1]]
 set clusters [llength $points]
 
-# copies: one of each cluster's mix at least, then one more in turn while it brings the share nearer the target
-# The share is taken of the cell area with the spares in it, as the layout check takes it.
-set budget [expr {$spare_share / (1 - $spare_share) * $cell_area}]
+# copies: one of each cluster's mix at least, then one more in turn until the share reaches the target
+# The share is taken of the routed cell area with the spares in it, as the layout check takes it. Placement, the
+# clock tree and repair add to the cell area after this stage, so the budget counts on the level's growth.
+set budget [expr {$spare_share / (1 - $spare_share) * $cell_area * $spare_growth}]
 set planned 0
 foreach point $points {
   set planned [expr {$planned + [mix_area [lindex [plan {*}$point] 1]]}]
@@ -355,7 +356,7 @@ set copies [lrepeat $clusters 1]
 set cluster 0
 while {$clusters} {
   set extra [mix_area [lindex [plan {*}[lindex $points $cluster]] 1]]
-  if {abs($planned + $extra - $budget) >= abs($planned - $budget)} break
+  if {$planned >= $budget} break
   lset copies $cluster [expr {[lindex $copies $cluster] + 1}]
   set planned [expr {$planned + $extra}]
   set cluster [expr {($cluster + 1) % $clusters}]
@@ -406,8 +407,9 @@ foreach net $eco_long_nets {
   puts "eco net $net: driver [get_property $driver full_name] now $stronger"
 }
 
-puts [format "spares: %d clusters (%d added for reach), %d copies of the mixes, %.1f um2 against %.1f um2 of cells (%.2f%% with the spares), farthest sample %.1f um from a cluster centre" \
+puts [format "spares: %d clusters (%d added for reach), %d copies of the mixes, %.1f um2 against %.1f um2 of cells (%.2f%% with the spares, %.2f%% at a growth of %.2f), farthest sample %.1f um from a cluster centre" \
   [llength $centres] $added [expr {[tcl::mathop::+ {*}$copies] + $added}] $spare_area $cell_area \
-  [expr {100 * $spare_area / ($cell_area + $spare_area)}] $farthest]
+  [expr {100 * $spare_area / ($cell_area + $spare_area)}] \
+  [expr {100 * $spare_area / ($cell_area * $spare_growth + $spare_area)}] $spare_growth $farthest]
 
 save_stage

@@ -417,9 +417,9 @@ foreach inst $cells {
 }
 
 set share [expr {100 * $spare_area / $standard_area}]
-set figure [format "spare area %.1f um2 in %d cells and %d clusters, %.2f%% of %.0f um2 of standard cells (spares included), target %g%% within %g" \
-  $spare_area [llength $spares] [dict size $clusters] $share $standard_area $target_spare_share $target_spare_tolerance]
-report [expr {abs($share - $target_spare_share) > $target_spare_tolerance ? "MISS" : "PASS"}] $figure
+set figure [format "spare area %.1f um2 in %d cells and %d clusters, %.2f%% of %.0f um2 of standard cells (spares included), target %g%% to %g%%" \
+  $spare_area [llength $spares] [dict size $clusters] $share $standard_area $target_spare_share [expr {$target_spare_share + $target_spare_tolerance}]]
+report [expr {$share < $target_spare_share || $share > $target_spare_share + $target_spare_tolerance ? "MISS" : "PASS"}] $figure
 
 # reach: each point of a 5 um grid over the core, outside macros, partitions and the notch, to the nearest cluster
 # centre, the mean of its cells' centres

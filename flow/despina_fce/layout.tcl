@@ -96,8 +96,8 @@ set scan_domains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clk_cfg {16}}
 
 # spare cells: every placeable point within 25 um of a cluster centre, NOR2, AO22, AND2 and OR2 cells weighted for
 # the sticky saturation flags
-# The reach takes about 80 clusters at this level, so one copy of a lean mix in each already comes to about 3.1% of
-# the cell area. A NOR2 with one input low stands in for an inverter, and only the configuration channel carries INV
+# The reach takes about 80 clusters at this level, so one copy of a lean mix in each comes to about 3.1% of the cell
+# area at this stage and 2.7% once routed. A NOR2 with one input low stands in for an inverter, and only the configuration channel carries INV
 # cells. Two neighbouring clusters there hold the flops and gates of the hold flags, on clk_core beside the status
 # hold register, with clk_cfg flops beside them. The clk_cfg logic spreads from the channel into the spine, so the
 # region takes in the spine within the reach of the channel.
@@ -105,6 +105,8 @@ set spare_reach 25
 set spare_margin 0.1
 set spare_step 2.5
 set spare_share 0.03
+# routed cell area over the area at the spares stage: about 1.16 in r31, with a margin
+set spare_growth 1.18
 set spare_flavour L
 set spare_mix {NOR2x1 2 AND2x2 1 OR2x2 1 AO22x1 1 SDFHx1 1}
 set spare_clock clk_core

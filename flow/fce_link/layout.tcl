@@ -82,6 +82,8 @@ set spare_reach 25
 set spare_margin 0.1
 set spare_step 2.5
 set spare_share 0.03
+# routed cell area over the area at the spares stage: 1.11 in r28, with a margin
+set spare_growth 1.12
 set spare_flavour L
 set spare_mix {NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 INVx1 2 BUFx2 1 SDFHx1 2}
 set spare_clock clk_core
