@@ -128,7 +128,8 @@ handoff-%: %-gds
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* DATABASE=$(BUILD)/$*/$($*_LAST_STAGE).odb SPEF=$(BUILD)/$*/$($*_LAST_STAGE).spef \
 	    OUT=$(HANDOFF)/$* CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done
 	for mode in func shift; do \
-	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* DATABASE=$(BUILD)/$*/$($*_LAST_STAGE).odb OUT=$(HANDOFF)/$* MODE=$$mode \
+	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* DATABASE=$(BUILD)/$*/$($*_LAST_STAGE).odb SPEF=$(BUILD)/$*/$($*_LAST_STAGE).spef \
+	    OUT=$(HANDOFF)/$* MODE=$$mode \
 	    $(OPENROAD) flow/handoff.tcl || exit 1; done
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
 

@@ -53,6 +53,7 @@ handoff-b0-%: %-b0-gds
 	  BUILD=$(B0_BUILD) LEVEL=$* LEVEL_DIR=$(B0_BUILD)/$* DATABASE=$(B0_BUILD)/$*/eco.odb SPEF=$(B0_BUILD)/$*/eco.spef \
 	    OUT=$(HANDOFF_B0)/$* CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done
 	for mode in func shift; do \
-	  BUILD=$(B0_BUILD) LEVEL=$* LEVEL_DIR=$(B0_BUILD)/$* DATABASE=$(B0_BUILD)/$*/eco.odb OUT=$(HANDOFF_B0)/$* MODE=$$mode \
+	  BUILD=$(B0_BUILD) LEVEL=$* LEVEL_DIR=$(B0_BUILD)/$* DATABASE=$(B0_BUILD)/$*/eco.odb SPEF=$(B0_BUILD)/$*/eco.spef \
+	    OUT=$(HANDOFF_B0)/$* MODE=$$mode \
 	    $(OPENROAD) flow/handoff.tcl || exit 1; done
 	cp $(B0_BUILD)/$*/final.gds $(HANDOFF_B0)/$*/$*.gds
