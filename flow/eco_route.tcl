@@ -256,6 +256,26 @@ proc route_round {script near threads} {
     after 5000
     set running [lmap pid $running {expr {[catch {exec kill -0 $pid}] ? [continue] : $pid}}]
   }
+  # The router's final connectivity check stopped one step with DRT-0206 on a held net that it had moved, with a pin
+  # left unreached (r31). That step runs again with the net held in its old wiring, twice at most.
+  foreach part $parts {
+    set part [file rootname $part]
+    set step_near $near
+    for {set retry 1} {![file exists $part.done] && $retry <= 2} {incr retry} {
+      set stream [open $part.log]
+      set log [read $stream]
+      close $stream
+      set lost [lmap {all name} [regexp -all -inline {Error: (\S+) \d+ pins? not visited} $log] {set name}]
+      set lost [lmap name $lost {expr {$name in $step_near ? $name : [continue]}}]
+      if {![llength $lost]} break
+      puts "eco: the routing step of $part left [join $lost {, }] unconnected (DRT-0206), and runs again with them held"
+      set step_near [lmap name $step_near {expr {$name in $lost ? [continue] : $name}}]
+      file rename -force $part.log $part.log.$retry
+      catch {exec env ECO_ROUTE_STEP=route ECO_SCRATCH=$scratch ECO_ROUTE_PART=$part ECO_NEAR=$step_near \
+        openroad -exit -no_splash -no_init -threads $threads $script > $part.log 2>@1}
+    }
+  }
+
   set report ""
   foreach part $parts {
     set part [file rootname $part]
