@@ -212,8 +212,9 @@ from a pin to each port are listed in *Despina-FCE interface* (*Resets*).
 
 Both clocks must run at their stated frequencies from the fall of either reset pin until
 ``cfg_in_ready`` is high again, because each side of the clock-domain crossings leaves reset only
-after it has seen the other side's reset. A reset that ends while ``clk_core`` is stopped leaves
-the crossings in reset until the next reset taken with both clocks running.
+after it has seen the other side's reset. A reset taken while ``clk_core`` is stopped, at power-up
+or later, leaves the crossings undefined until a reset taken with both clocks running, and words
+sent meanwhile may be lost.
 
 The power-up sequence is:
 

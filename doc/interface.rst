@@ -78,7 +78,7 @@ Top-level ports
 
 A word moves on a valid/ready link in every ``clk_cfg`` cycle in which valid and ready are both
 high at the rising edge. ``cfg_out_valid`` never drops before its word is taken, except by a
-configuration reset.
+configuration reset, and ``cfg_out_data`` holds that word until then.
 
 Partition ports
 ---------------
@@ -244,8 +244,9 @@ waits, so status packets never interleave.
 The configuration side assembles each write and passes it through an asynchronous FIFO of four
 entries to the core side, which applies it in order. The core side issues at most one write in
 any 8 cycles to the links, and every link commits a write within 4 cycles of receiving it, so a
-write is never lost inside a link. ``cfg_in_ready`` is low while the FIFO is full and while either
-domain is in reset, as seen after the retiming (see *Resets*).
+write is never lost inside a link. ``cfg_in_ready`` is low while the FIFO is full, while either
+domain is in reset, as seen after the retiming (see *Resets*), and while a read waits behind an
+unanswered one or for both sides of the status crossing to leave reset.
 
 The decoder counts every word that it accepts, and its count is reset only by ``rst_cfg_n``. A
 write packet during which the crossing reset asserts in ``clk_cfg`` (after its header is accepted
@@ -268,7 +269,8 @@ Status packet
      - 3, the status opcode
    * -
      - [27]
-     - set when the snapshot could not be taken because ``clk_core`` was in reset; words 1 and 2 are then undefined
+     - set when the snapshot could not be taken because ``clk_core`` was in reset; word 0 bits [26:23] and
+       [15:0] and words 1 and 2 are then undefined
    * -
      - [26:23]
      - reserved, zero in revision A0 (revision B0: sticky saturation flag of receive port 3 to 0)
@@ -280,7 +282,8 @@ Status packet
      - zero
    * -
      - [15:0]
-     - writes applied by the core since its last reset, modulo 65,536
+     - write packets taken from the FIFO by the core since its last reset, whatever their address or
+       link mask, modulo 65,536
    * - 1
      - [31:16]
      - transmit valids of stream 0 dropped for being off the slot phase, saturating at 65,535
@@ -371,7 +374,7 @@ no read-back of registers or memories.
    * - 0x020 + k
      - ``TAP_GAIN_k``
      - 0
-     - [15:0] unsigned power gain of tap ``k``, ``G/32768``
+     - [15:0] unsigned amplitude gain of tap ``k``, ``G/32768``
    * - 0x100 + w
      - spectrum
      -
@@ -410,7 +413,8 @@ When a write takes effect
    * - write
      - takes effect
    * - ``LINK_CTRL``
-     - at the next slot that starts in the link
+     - at the next slot that starts in the link; an enable that arrives before the memory sweep has
+       ended takes effect at the first slot after it
    * - ``NOISE_SEED``
      - at the next rising enable
    * - ``UPDATE_LOG2``
@@ -493,14 +497,14 @@ and acknowledge flags). Each side leaves this reset only after it has seen the o
 and released. The core side waits until the configuration side's retimed reset has been low and
 high again, and the configuration side waits for the core side's release, so the pointers always
 restart together. Both clocks must therefore run at their stated frequencies from the fall of
-either reset pin until ``cfg_in_ready`` is high again. A reset that ends while ``clk_core`` is
-stopped leaves both sides of the crossings in reset until the next reset taken with both clocks
-running.
+either reset pin until ``cfg_in_ready`` is high again. A reset taken while ``clk_core`` is stopped,
+at power-up or later, leaves the crossings undefined until a reset taken with both clocks running,
+and words sent meanwhile may be lost.
 
 A core reset (``rst_core_n`` alone):
 
 - resets the core side of the top, the links' registers and their pipelines, the slot counter, the
-  drop counters and the applied-write counter;
+  drop counters and the write counter;
 - empties the FIFO and drops a write packet that it meets, as stated under *Configuration
   packets*; the decoder keeps its place in the word stream;
 - keeps the configuration side's pending read, which is answered with bit 27 set;

@@ -147,8 +147,10 @@ Open:
   remaining work (2,176 cycles a frame), so every request finds the shaper idle. The register
   correspondence accepts both invariants only with a higher SAT conflict limit than ABC's default. A
   bad input whose entry the start does not set fails under the same property in the first frame.
-- A reset that ends while `clk_core` is stopped leaves both sides of the crossings in reset until
-  the next reset with both clocks running (the interface description, *Resets*).
+- A reset taken while `clk_core` is stopped, at power-up or later, leaves the crossings undefined
+  until a reset taken with both clocks running, and words sent meanwhile may be lost. Both clocks
+  must run from the fall of either reset pin until `cfg_in_ready` is high again (the interface
+  description, *Resets*).
 - Revision B0 of the partition runs through make and gave SIGNOFF PASS in r25 and r28, and again
   against the release bars in r31's clean run. The top's B0 stage took six changes in r31 before
   it routed clean on the signed-off A0 database with no slew miss (30 cells, 83 nets in seven
