@@ -175,12 +175,17 @@ routed-pictures:
 	  openroad -no_splash -gui -exit flow/picture_routed.tcl
 
 # project checks on the routed levels
-.PHONY: checks scan-flush scan-flush-cases xprop xprop-cases check-resets check-resets-case clock-report
+.PHONY: checks scan-flush scan-flush-b0 scan-flush-cases xprop xprop-b0 xprop-cases check-resets check-resets-case clock-report
 checks: scan-flush xprop check-resets clock-report
 
 scan-flush: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	python3 scripts/scan_flush.py $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v --build $(BUILD)/scan
 	python3 scripts/scan_flush.py $(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).v --partition $(BUILD)/fce_link/$(fce_link_LAST_STAGE).v --build $(BUILD)/scan
+
+# revision B0, from each level's B0 stage
+scan-flush-b0: fce_link-b0 despina_fce-b0
+	python3 scripts/scan_flush.py $(B0_BUILD)/fce_link/eco.v --build $(B0_BUILD)/scan
+	python3 scripts/scan_flush.py $(B0_BUILD)/despina_fce/eco.v --partition $(B0_BUILD)/fce_link/eco.v --build $(B0_BUILD)/scan
 
 # the flush must name a chain whose end was swapped with another's, and one whose scan enable was cut
 scan-flush-cases: fce_link-$(fce_link_LAST_STAGE)
@@ -193,6 +198,9 @@ scan-flush-cases: fce_link-$(fce_link_LAST_STAGE)
 
 xprop:
 	scripts/xprop_sim.sh
+
+xprop-b0: b0-rtl
+	scripts/xprop_sim.sh --rtl $(B0_DIR)/rtl --build $(B0_DIR)/xprop
 
 # the four-state run must see the unknown valid of a link whose enable register has lost its reset
 xprop-cases:
@@ -221,10 +229,14 @@ signoff:
 	FCE_LINK_LAST_STAGE=$(fce_link_LAST_STAGE) RELEASE=$(RELEASE) scripts/signoff.sh
 
 # the project's layout targets on the routed databases, and flat timing of the top with all eight partitions
-.PHONY: layout-checks layout-checks-cases flat-timing flat-timing-cases
+.PHONY: layout-checks layout-checks-b0 layout-checks-cases flat-timing flat-timing-b0 flat-timing-cases
 layout-checks: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	LEVEL=fce_link DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb $(OPENROAD) scripts/check_layout.tcl
 	LEVEL=despina_fce DATABASE=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).odb $(OPENROAD) scripts/check_layout.tcl
+
+layout-checks-b0: fce_link-b0 despina_fce-b0
+	BUILD=$(B0_BUILD) LEVEL=fce_link DATABASE=$(B0_BUILD)/fce_link/eco.odb $(OPENROAD) scripts/check_layout.tcl
+	BUILD=$(B0_BUILD) LEVEL=despina_fce DATABASE=$(B0_BUILD)/despina_fce/eco.odb $(OPENROAD) scripts/check_layout.tcl
 
 # each must fail: SLVT cells over their share, a wire above the top layer, a wide channel, a spare cluster removed,
 # logic removed below the utilization target
@@ -247,21 +259,32 @@ layout-checks-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_L
 	grep "^MISS *utilization" $(BUILD)/cases/utilization.txt
 
 # flat timing reads the flow's extraction of each level's last stage, or with FLAT_FROM=signoff the netlists and
-# per-corner extractions of the last sign-off runs
+# per-corner extractions of the last sign-off runs, each revision its own
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ifeq ($(FLAT_FROM),signoff)
 FLAT = TOP_NETLIST=$(SIGNOFF_OUT)/despina_fce/layout/final.v LINK_NETLIST=$(SIGNOFF_OUT)/fce_link/layout/final.v \
   TOP_SPEF_SS=$(SIGNOFF_OUT)/despina_fce/parasitics/SS.spef LINK_SPEF_SS=$(SIGNOFF_OUT)/fce_link/parasitics/SS.spef \
   TOP_SPEF_FF=$(SIGNOFF_OUT)/despina_fce/parasitics/FF.spef LINK_SPEF_FF=$(SIGNOFF_OUT)/fce_link/parasitics/FF.spef
+FLAT_B0 = TOP_NETLIST=$(SIGNOFF_OUT)/despina_fce_b0/layout/final.v LINK_NETLIST=$(SIGNOFF_OUT)/fce_link_b0/layout/final.v \
+  TOP_SPEF_SS=$(SIGNOFF_OUT)/despina_fce_b0/parasitics/SS.spef LINK_SPEF_SS=$(SIGNOFF_OUT)/fce_link_b0/parasitics/SS.spef \
+  TOP_SPEF_FF=$(SIGNOFF_OUT)/despina_fce_b0/parasitics/FF.spef LINK_SPEF_FF=$(SIGNOFF_OUT)/fce_link_b0/parasitics/FF.spef
 else
 FLAT = TOP_NETLIST=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).v LINK_NETLIST=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).v \
   TOP_SPEF_SS=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_SS=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef \
   TOP_SPEF_FF=$(BUILD)/despina_fce/$(despina_fce_LAST_STAGE).spef LINK_SPEF_FF=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).spef
+FLAT_B0 = TOP_NETLIST=$(B0_BUILD)/despina_fce/eco.v LINK_NETLIST=$(B0_BUILD)/fce_link/eco.v \
+  TOP_SPEF_SS=$(B0_BUILD)/despina_fce/eco.spef LINK_SPEF_SS=$(B0_BUILD)/fce_link/eco.spef \
+  TOP_SPEF_FF=$(B0_BUILD)/despina_fce/eco.spef LINK_SPEF_FF=$(B0_BUILD)/fce_link/eco.spef
 endif
 flat-timing: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	status=0; for run in func-SS shift-SS func-FF shift-FF; do \
 	  MODE=$${run%-*} CORNER=$${run#*-} $(FLAT) sta -no_splash -exit scripts/flat_timing.tcl \
 	    > $(BUILD)/flat_$$run.txt 2>&1 || status=1; tail -n 12 $(BUILD)/flat_$$run.txt; done; exit $$status
+
+flat-timing-b0: fce_link-b0 despina_fce-b0
+	status=0; for run in func-SS shift-SS func-FF shift-FF; do \
+	  MODE=$${run%-*} CORNER=$${run#*-} $(FLAT_B0) sta -no_splash -exit scripts/flat_timing.tcl \
+	    > $(B0_BUILD)/flat_$$run.txt 2>&1 || status=1; tail -n 12 $(B0_BUILD)/flat_$$run.txt; done; exit $$status
 
 # a partition SPEF cut short must fail, not pass on the nets that remain
 flat-timing-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Builds both revisions of both levels to GDS from the checkout, signs off each of the four configurations and
-# runs the project's own checks. Every check runs even when an earlier one fails, and the exit status says whether
-# all of them passed.
+# runs the project's own checks on each revision. Every check runs even when an earlier one fails, and the exit
+# status says whether all of them passed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,15 +26,19 @@ run() {
   echo "$name: $(( ($(date +%s) - start) / 60 )) min, ended at $(( ($(date +%s) - begin) / 60 )) min" >> "$log_dir/times"
 }
 
-# a step whose build failed is not run, and counts as failed
+# A step is not run, and counts as failed, when a step that it needs has failed, since its make target would
+# otherwise build the failed stage again. Several steps are given separated by commas.
 after() {
-  local build=$1 name=$2
+  local needed=$1 name=$2 step
   shift 2
-  if grep -qxF "$build" "$log_dir/failed"; then
-    echo "$name" >> "$log_dir/failed"
-    echo "FAILED: $name (not run: $build failed)"
-    return 1
-  fi
+  IFS=, read -ra needed <<< "$needed"
+  for step in "${needed[@]}"; do
+    if grep -qxF "$step" "$log_dir/failed"; then
+      echo "$name" >> "$log_dir/failed"
+      echo "FAILED: $name (not run: $step failed)"
+      return 1
+    fi
+  done
   run "$name" "$@"
 }
 
@@ -48,10 +52,13 @@ if [ "${RELEASE:-0}" = 1 ]; then
 fi
 
 # The partition's detailed route is the longest step before the top can start, and the largest in memory
-# (23 GB); both syntheses and the B0 sources are made beside it on one thread each.
+# (23 GB); both syntheses, the B0 sources and B0's four-state simulation are made beside it on one thread each.
 run "build fce_link" make fce_link-gds fce_link-abstract &
 run "synthesis despina_fce" make despina_fce-synth &
-run "synthesis b0" make b0-rtl fce_link-b0-synth despina_fce-b0-synth &
+{
+  run "synthesis b0" make b0-rtl fce_link-b0-synth despina_fce-b0-synth
+  run "four-state simulation b0" make xprop-b0
+} &
 wait
 
 # The top's build runs on 8 threads, mostly in the single-threaded global route. Beside it, the partition's B0
@@ -67,22 +74,28 @@ top=$!
 partitions=$!
 wait $top $partitions
 
-# The top's sign-off beside its B0 ECO, and then B0's sign-off beside it; the layer comparison and the checks that
-# read only the databases follow the B0 build, and flat timing reads the A0 sign-off runs' extraction.
+# The top's sign-off beside its B0 ECO, and then B0's sign-off beside it. The layer comparison and the checks that
+# read only the databases follow the B0 build, A0's first, and each revision's flat timing reads the extraction of
+# its own sign-off runs.
 {
   after "build despina_fce" "signoff despina_fce" signoff run signoff/despina_fce.toml "${flags[@]}" -j 7
   after "signoff despina_fce" "flat timing" make flat-timing FLAT_FROM=signoff
 } &
 {
-  after "build despina_fce" "build despina_fce b0" make despina_fce-b0-gds
-  after "build despina_fce b0" "signoff despina_fce_b0" signoff run signoff/despina_fce_b0.toml "${flags[@]}" -j 5 &
+  after "build despina_fce,build fce_link b0" "build despina_fce b0" make despina_fce-b0-gds
+  {
+    after "build despina_fce b0" "signoff despina_fce_b0" signoff run signoff/despina_fce_b0.toml "${flags[@]}" -j 5
+    after "signoff despina_fce_b0" "flat timing b0" make flat-timing-b0 FLAT_FROM=signoff
+  } &
   {
     after "build despina_fce b0" "layer xor" make layer-xor
-    run "scan flush" make scan-flush
+    after "build despina_fce" "scan flush" make scan-flush
     run "four-state simulation" make xprop
     run "reset paths" make check-resets
-    run "clock report" make clock-report
-    run "layout checks" make layout-checks
+    after "build despina_fce" "clock report" make clock-report
+    after "build despina_fce" "layout checks" make layout-checks
+    after "build despina_fce b0" "scan flush b0" make scan-flush-b0
+    after "build despina_fce b0" "layout checks b0" make layout-checks-b0
   } &
   wait
 } &

@@ -3,15 +3,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 [--build DIR] [--replace RTL_FILE COPY]" >&2
+  echo "usage: $0 [--rtl DIR] [--build DIR] [--replace RTL_FILE COPY]" >&2
   exit 2
 }
 
+rtl=rtl
 build=${BUILD:-build}/xprop
 original=""
 copy=""
 while [ $# -gt 0 ]; do
   case $1 in
+    --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift 2 ;;
     --build) [ $# -ge 2 ] || usage; build=$2; shift 2 ;;
     --replace) [ $# -ge 3 ] || usage; original=$2; copy=$3; shift 3 ;;
     *) usage ;;
@@ -26,12 +28,13 @@ fail() {
 
 command -v iverilog > /dev/null || fail "iverilog is not installed"
 command -v vvp > /dev/null || fail "vvp is not installed"
-grep -Eq "output +wire +tx_slot" rtl/despina_fce.v || fail "rtl/despina_fce.v has no tx_slot output"
+[ -f "$rtl/despina_fce.v" ] || fail "no $rtl/despina_fce.v"
+grep -Eq "output +wire +tx_slot" "$rtl/despina_fce.v" || fail "$rtl/despina_fce.v has no tx_slot output"
 
 # rtl, with one file swapped for a bad copy on request
 files=()
 replaced=0
-for file in rtl/*.v rtl/tables/*.v; do
+for file in "$rtl"/*.v "$rtl"/tables/*.v; do
   if [ "$file" = "$original" ]; then
     file=$copy
     replaced=1
