@@ -43,7 +43,7 @@
    wire        take;
  
    // B0 gates its sticky flag clear with this strobe, so it must survive synthesis as a register
-@@ -142,6 +146,11 @@
+@@ -144,6 +148,11 @@
          end
        endcase
      end
@@ -55,7 +55,7 @@
    end
  
    // valid falls in the cycle in which the reset asserts, not one edge later
-@@ -175,6 +184,12 @@
+@@ -177,6 +186,12 @@
      selected_ready <= ~link[3] & link_ready[link[2:0]];
    end
  
@@ -68,7 +68,7 @@
    // hold register, no reset, read by the cfg side only after the acknowledge
    always @(posedge clk_core) begin
      if (snapshot) begin
-@@ -184,6 +199,7 @@
+@@ -186,6 +201,7 @@
        hold_frame <= selected_frame;
        hold_enabled <= selected_enabled;
        hold_ready <= selected_ready;

@@ -57,16 +57,18 @@ module top_status (
   (* keep *) reg snapshot;
 
   // read queue of one
-  assign start = (state == IDLE) & (read_start | read_waiting);
+  // A read waits while either side of the crossing is in reset, because the request toggle is held in reset
+  // and a start then would be answered without a snapshot.
+  assign start = (state == IDLE) & ~in_reset & (read_start | read_waiting);
   assign read_blocked = read_waiting;
 
   always @(posedge clk_cfg) begin
     if (!cfg_rst_n)
       read_waiting <= 1'b0;
-    else if (read_start && state != IDLE)
-      read_waiting <= 1'b1;
-    else if (state == IDLE)
+    else if (start)
       read_waiting <= 1'b0;
+    else if (read_start)
+      read_waiting <= 1'b1;
   end
 
   always @(posedge clk_cfg) begin

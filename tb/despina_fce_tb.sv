@@ -705,7 +705,7 @@ module despina_fce_tb;
   bit read_abandoned [MAX_READS];
   bit read_reset_hit [MAX_READS];
   bit read_frozen [MAX_READS];
-  bit read_queued [MAX_READS];
+  bit read_fresh [MAX_READS];
   int read_count_low [MAX_READS];
   int read_count_high [MAX_READS];
   int read_drop_low [MAX_READS][2];
@@ -827,7 +827,7 @@ module despina_fce_tb;
     read_abandoned[id] = 1'b0;
     read_reset_hit[id] = 1'b0;
     read_frozen[id] = 1'b0;
-    read_queued[id] = pending_reads.size() != 0;
+    read_fresh[id] = 1'b0;
     write_limit = $realtime - SETTLE_CYCLES * core_period;
     drop_limit = $realtime - DROP_SETTLE_CYCLES * core_period;
     read_count_low[id] = count_before(write_log, write_limit) + count_adjust_low;
@@ -854,6 +854,18 @@ module despina_fce_tb;
       read_no_frame[id] = 1'b0;
   endfunction
 
+  // a read that starts after a core reset finds no write or drop counted, every link disabled and the sweep running
+  function automatic void restart_read(input int id);
+    read_fresh[id] = 1'b1;
+    read_frozen[id] = 1'b0;
+    read_count_low[id] = 0;
+    read_drop_low[id][0] = 0;
+    read_drop_low[id][1] = 0;
+    read_enabled[id] = 0;
+    read_ready[id] = 0;
+    read_no_frame[id] = 1'b1;
+  endfunction
+
   int frame_cycles [8];
 
   function automatic void check_packet(input int id);
@@ -876,14 +888,10 @@ module despina_fce_tb;
     if (w0[26:23] != 4'h0 || w0[18:16] != 3'h0)
       miss($sformatf("%s: reserved bits of word 0 are not zero", where));
     if (w0[27]) begin
-      if (!read_reset_hit[id])
+      if (read_fresh[id] && !read_reset_hit[id])
+        miss($sformatf("%s: bit 27 set on a read queued behind the one that the core reset met", where));
+      else if (!read_reset_hit[id])
         miss($sformatf("%s: bit 27 set although no core reset met the read", where));
-      return;
-    end
-
-    // a read queued behind another starts its request only after that packet, so its snapshot may follow the reset
-    if (read_reset_hit[id] && read_queued[id]) begin
-      note($sformatf("%s: a queued read met by a core reset came back unflagged, values not judged", where));
       return;
     end
     if (int'(w0[15:0]) < read_count_low[id] || int'(w0[15:0]) > read_count_high[id])
@@ -1036,11 +1044,10 @@ module despina_fce_tb;
     read_total++;
     open_read(id, link);
 
-    // a read taken while a core reset takes hold may see the core before or after it
+    // a read taken while a core reset takes hold is either flagged or waits for the reset to end
     if (result == 2) begin
-      freeze_read(id);
+      restart_read(id);
       read_reset_hit[id] = 1'b1;
-      read_queued[id] = 1'b1;
     end
   endtask
 
@@ -1072,17 +1079,29 @@ module despina_fce_tb;
   int burst_complete = 0;
 
   function automatic void core_reset_bookkeeping();
+    int id;
     core_epoch++;
     core_pulse_flag = 1'b1;
     any_pulse_flag = 1'b1;
     phase_set = 1'b0;
     plan_edge = -1;
+
+    // The read whose request is outstanding is flagged, unless its snapshot crossed before the reset took hold.
+    // Its packet cannot end before the crossing reset is seen, so a read queued behind it starts after the reset.
+    // A read queued behind a packet already presented may start just ahead of that reset and be flagged instead.
     foreach (pending_reads[i]) begin
-      if (!read_presented[pending_reads[i]]) begin
-        freeze_read(pending_reads[i]);
-        read_reset_hit[pending_reads[i]] = 1'b1;
+      id = pending_reads[i];
+      if (read_presented[id])
+        continue;
+      if (i == 0) begin
+        freeze_read(id);
+        read_reset_hit[id] = 1'b1;
+      end else begin
+        restart_read(id);
+        read_reset_hit[id] = read_presented[pending_reads[0]];
       end
     end
+
     write_log.delete();
     drop_log0.delete();
     drop_log1.delete();
@@ -1633,6 +1652,63 @@ module despina_fce_tb;
     check_links();
   endtask
 
+  // a read queued behind the one that a core reset meets
+  task automatic run_queued_read();
+    real offsets [6];
+    real widths [4];
+    int id;
+    int first;
+    int second;
+    int queued;
+    int flagged;
+    arm_watchdog(200000.0);
+
+    // pin fall in core cycles from the edge that takes the second header, and pulse widths in ns
+    offsets = '{-2.5, -1.2, 0.4, 1.3, 2.6, 4.1};
+    widths = '{1.0, 3.4, 60.0, 160.0};
+    start_generated_traffic();
+    power_on();
+    set_out_ready(1'b1);
+    queued = 0;
+    flagged = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int width = 0; width < 4; width++) begin
+
+        // links programmed and enabled, and their state in the hold register
+        write_burst(8, 1'b1);
+        enable_all();
+        wait_core_cycles(400);
+        read_status(6, id);
+
+        // second header on the next clk_cfg edge, where it waits
+        send_read(1, first);
+        fork
+          send_read(6, second);
+          begin
+            #(cfg_period + offsets[offset] * core_period);
+            pulse_core_reset(widths[width]);
+          end
+        join
+        if (read_accept[second] - read_accept[first] > 1.5 * cfg_period)
+          miss($sformatf("the second read header was taken %0.1f ns after the first", read_accept[second] - read_accept[first]));
+        wait_read(second);
+        if (!read_done[first]) begin
+          miss($sformatf("reset %0.1f cycles after the second header: the read ahead of it was not answered", offsets[offset]));
+        end else if (read_words[first][0][27]) begin
+          flagged++;
+          if (read_fresh[second] && !read_reset_hit[second])
+            queued++;
+        end
+      end
+    end
+    note($sformatf("%0d of 24 first reads flagged, %0d second reads queued behind a flagged one", flagged, queued));
+    if (queued == 0)
+      miss("no second read was queued behind a flagged one");
+    enable_all();
+    wait_core_cycles(400);
+    check_links();
+  endtask
+
   // packet framing, discarded words, back-to-back reads, link masks and the port mapping
   bit random_ready = 1'b0;
 
@@ -1802,7 +1878,9 @@ module despina_fce_tb;
       "core_reset": begin
         run_core_reset();
         run_status_reset();
+        run_queued_read();
       end
+      "queued_read": run_queued_read();
       "cfg_reset": run_cfg_reset();
       "packet_reset": begin
         run_packets();
