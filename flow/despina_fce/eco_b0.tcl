@@ -46,14 +46,16 @@ connect $answer_repeated A [[$answer_driver findITerm A] getNet]
 
 # The hold register has no reset, so the equivalence checks can pair its flops only by name, from matching start
 # states. Each hold flop therefore keeps the register's own polarity, the inverse of the hold value on its QN, and
-# takes the register's name; an inverter gives the hold value to the flop's mux and to the packet bit.
+# takes the register's name; an inverter gives the hold value to the flop's mux and to the packet bit. Each word
+# gate stands beside its word flop and the flop's own data driver, because an AO22x1 placed toward the answer strobe
+# drove the flop's D input with 363.9 ps of slew.
 foreach port {0 1 2 3} word $words flag $flags {
   set hold_mux [spare AO22x1 saturation_hold${port}_mux "snapshot ? flag$port : hold$port" [list $snapshot $flag]]
   set hold [spare SDFHx1 saturation_hold${port}_n "hold$port inverted on QN" [list $hold_mux $word] clk_core]
   set hold_value [spare INVx1 saturation_hold$port "hold$port" [list $hold]]
   set data [[$word findITerm D] getNet]
   set load [spare AO22x1 saturation_word$port "[$word getName] D OR (answer AND hold$port)" \
-    [list [driver $data] [driver $answer]]]
+    [list $word [driver $data]]]
   connect $hold_mux A1 [list $snapshot true]
   connect $hold_mux A2 $flag
   connect $hold_mux B1 [list $snapshot inverted]
