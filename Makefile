@@ -239,7 +239,7 @@ layout-checks-b0: fce_link-b0 despina_fce-b0
 	BUILD=$(B0_BUILD) LEVEL=despina_fce DATABASE=$(B0_BUILD)/despina_fce/eco.odb $(OPENROAD) scripts/check_layout.tcl
 
 # each must fail: SLVT cells over their share, a wire above the top layer, a wide channel, a spare cluster removed,
-# logic removed below the utilization target
+# spare gates short of the share, logic removed below the utilization target
 layout-checks-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_LAST_STAGE)
 	mkdir -p $(BUILD)/cases
 	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/slvt.odb $(OPENROAD) tests/cases/layout_slvt_share.tcl
@@ -254,6 +254,9 @@ layout-checks-cases: fce_link-$(fce_link_LAST_STAGE) despina_fce-$(despina_fce_L
 	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/spare.odb $(OPENROAD) tests/cases/layout_spare_removed.tcl
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/spare.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/spare.txt; test $$? -eq 1
 	grep "^MISS *spare reach" $(BUILD)/cases/spare.txt
+	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/spare_short.odb $(OPENROAD) tests/cases/layout_spare_short.tcl
+	LEVEL=fce_link DATABASE=$(BUILD)/cases/spare_short.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/spare_short.txt; test $$? -eq 1
+	grep "^MISS *spare area" $(BUILD)/cases/spare_short.txt
 	DATABASE=$(BUILD)/fce_link/$(fce_link_LAST_STAGE).odb OUTPUT=$(BUILD)/cases/utilization.odb $(OPENROAD) tests/cases/layout_low_utilization.tcl
 	LEVEL=fce_link DATABASE=$(BUILD)/cases/utilization.odb $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/cases/utilization.txt; test $$? -eq 1
 	grep "^MISS *utilization" $(BUILD)/cases/utilization.txt
