@@ -127,10 +127,10 @@ handoff-%: %-gds
 	for corner in SS TT FF; do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* DATABASE=$(BUILD)/$*/$($*_LAST_STAGE).odb SPEF=$(BUILD)/$*/$($*_LAST_STAGE).spef \
 	    OUT=$(HANDOFF)/$* CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done
-	for mode in func shift; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* DATABASE=$(BUILD)/$*/$($*_LAST_STAGE).odb SPEF=$(BUILD)/$*/$($*_LAST_STAGE).spef \
-	    OUT=$(HANDOFF)/$* MODE=$$mode \
-	    $(OPENROAD) flow/handoff.tcl || exit 1; done
+	    OUT=$(HANDOFF)/$* MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) flow/handoff.tcl || exit 1; done; done
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
 
 # revision B0 against A0 on every layer below M1, at both levels

@@ -10,8 +10,8 @@ physical plan in *Despina-FCE specification* (*Floorplan*, *Power and routing*).
 ``make handoff`` writes the views of each level into ``build/handoff/a0``: the GDS with the
 partitions' layout merged in, the LEF, timing views at SS, TT and FF (each written in a session of
 its own, without input drivers), the netlist, the extraction at each corner and the constraints of
-the modes ``func`` and ``shift`` as the timer reads them. The kit's extraction rules have one
-corner, so the three extractions are the same file.
+the modes ``func`` and ``shift`` at each corner as the timer reads them (``LEVEL.MODE.CORNER.sdc``).
+The kit's extraction rules have one corner, so the three extractions are the same file.
 
 The figures below come from the sign-off runs of revision A0, run r28 for the partition and run
 r30 for the top (its ECO stage of commit 1ce8f9a, signed off in r31), and from run r31 for revision B0.
@@ -123,7 +123,10 @@ part of the budgets. The chip's clock must lead at the block's clock pin by that
 so that the chip's registers on these paths see their edge when the block's registers see theirs
 (see *Clocks*). Only the top's registers count in the mean, since no partition register is on a
 port path. The block's port registers must lie within 5% of the period of the mean at every corner
-(40.7 ps for ``clk_core``).
+(40.7 ps for ``clk_core``). In the delivered constraints each budget names that register as its
+``-reference_pin``. The register is chosen on the routed extraction when the constraints are read,
+and it differs between corners, so each corner has its own constraints file, which names the
+register that sign-off chose at that corner.
 
 Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF in the block's timing. The reset pins
 are asynchronous, and the block times only their wiring to its reset synchronizers, within one core

@@ -52,8 +52,8 @@ handoff-b0-%: %-b0-gds
 	for corner in SS TT FF; do \
 	  BUILD=$(B0_BUILD) LEVEL=$* LEVEL_DIR=$(B0_BUILD)/$* DATABASE=$(B0_BUILD)/$*/eco.odb SPEF=$(B0_BUILD)/$*/eco.spef \
 	    OUT=$(HANDOFF_B0)/$* CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done
-	for mode in func shift; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  BUILD=$(B0_BUILD) LEVEL=$* LEVEL_DIR=$(B0_BUILD)/$* DATABASE=$(B0_BUILD)/$*/eco.odb SPEF=$(B0_BUILD)/$*/eco.spef \
-	    OUT=$(HANDOFF_B0)/$* MODE=$$mode \
-	    $(OPENROAD) flow/handoff.tcl || exit 1; done
+	    OUT=$(HANDOFF_B0)/$* MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) flow/handoff.tcl || exit 1; done; done
 	cp $(B0_BUILD)/$*/final.gds $(HANDOFF_B0)/$*/$*.gds

@@ -3,11 +3,6 @@
 # drivers, which write_timing_model would count into every arc, and without derates, which the level above applies.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set stage_corners [list $corner]
-# The port budgets count from the register nearest the mean clock arrival at every corner, chosen when the SDC is
-# read, so a mode's constraints are read with every corner and its extraction loaded, as sign-off reads them.
-if {[info exists ::env(MODE)]} {
-  set stage_corners {SS TT FF}
-}
 set ::clock_tree_built 1
 if {![info exists ::env(MODE)]} {
   set ::timing_model 1
@@ -17,13 +12,14 @@ set out $::env(OUT)
 file mkdir $out
 read_db $::env(DATABASE)
 
-# constraints of one mode as sign-off reads them
+# constraints of one mode at one corner, as sign-off reads them
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose when they
+# are read, so the extraction is read first. Sign-off times each corner alone, and the register that it chooses
+# differs between corners, so each corner has its own file.
 if {[info exists ::env(MODE)]} {
-  foreach name $stage_corners {
-    read_spef -corner [dict get {SS slow TT typical FF fast} $name] $::env(SPEF)
-  }
+  read_spef $::env(SPEF)
   read_sdc constraints/$level.$::env(MODE).sdc
-  write_sdc $out/$level.$::env(MODE).sdc
+  write_sdc $out/$level.$::env(MODE).$corner.sdc
   exit
 }
 

@@ -175,7 +175,7 @@ can be placed while the partition is routed. `fce_link_LAST_STAGE=final` takes t
 views, own checks and sign-off run from its final stage instead, and `despina_fce_LAST_STAGE=final`
 does the same for the top, whose sign-off run then takes `-D stage=final` (as in r28). `make handoff` writes each
 level's hand-off views (GDS, LEF, timing views at SS, TT and FF, netlist, extraction per corner,
-constraints by mode) into build/handoff/a0, and those of revision B0 into build/handoff/b0
+constraints by mode and corner) into build/handoff/a0, and those of revision B0 into build/handoff/b0
 (`make handoff-b0` alone). `make b0-rtl` patches copies of the RTL and the top
 bench with revision B0's changes, and `make b0-function`, `make b0-on-a0` and `make b0-cases` run
 its sign-off function checks, its runs on A0 (which must fail) and its bad inputs.
