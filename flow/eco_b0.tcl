@@ -311,18 +311,28 @@ proc gate_loads {name endpoint_patterns source function} {
     error "eco: no load of $name reaches $endpoint_patterns"
   }
 
-  set raw [[$flop findITerm QN] getNet]
+  # Each gate reads the net that its loads read. Loads behind the register's hold buffers thereby keep the
+  # buffers' delay: gated from the flop's own output, the write enable's path to a delay-line macro lost its hold
+  # chain and missed hold by 13 ps at FF (r32).
   foreach {polarity cell text} [list 1 OR2x2 "$function, inverted" 0 NOR2x1 $function] {
-    set loads [dict get $gated $polarity]
-    if {![llength $loads]} continue
-    set gate [spare $cell [string map {. _} $name]_[expr {$polarity ? "held_n" : "held"}] $text \
-      [concat [list $flop] [lmap load $loads {$load getInst}]]]
-    foreach load $loads {
-      attach $load [[output_iterm $gate] getNet]
+    set sources {}
+    foreach load [dict get $gated $polarity] {
+      dict lappend sources [$load getNet] $load
     }
-    set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]
-    connect $gate [lindex $pins 0] $raw
-    connect $gate [lindex $pins 1] $source
+    set index 0
+    dict for {raw loads} $sources {
+      set output [string map {. _} $name]_[expr {$polarity ? "held_n" : "held"}]
+      if {[incr index] > 1} {
+        append output _$index
+      }
+      set gate [spare $cell $output $text [concat [list $flop] [lmap load $loads {$load getInst}]]]
+      foreach load $loads {
+        attach $load [[output_iterm $gate] getNet]
+      }
+      set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]
+      connect $gate [lindex $pins 0] $raw
+      connect $gate [lindex $pins 1] $source
+    }
   }
 }
 
