@@ -37,18 +37,18 @@ fce_link,bench_cycles,40106
 fce_link,bench_latency_cycles,24
 fce_link,bench_sample_interval_cycles,5
 fce_link,bench_shaper_cycles,2172
-fce_link,cell_area_um2,9146.5
+fce_link,cell_area_um2,9134.46
 fce_link,core_area_um2,30314.3
 fce_link,die_area_um2,31414.4
 fce_link,excepted_endpoints,0
 fce_link,exceptions,2
-fce_link,hold_slack_ns,0.009289
+fce_link,hold_slack_ns,0.007818
 fce_link,period_ns,0.8138
-fce_link,power_mw,72.752
-fce_link,setup_slack_ns,0.008113
+fce_link,power_mw,72.7613
+fce_link,setup_slack_ns,0.002885
 fce_link,synth_cells,58248
 fce_link,timed_endpoints,32810
-fce_link,wire_length_um,322492
+fce_link,wire_length_um,322759
 fce_link_b0,bench_cycles,40106
 fce_link_b0,bench_latency_cycles,24
 fce_link_b0,bench_sample_interval_cycles,5
