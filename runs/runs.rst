@@ -437,3 +437,38 @@ fill, taps or macros.
      - 10 (router, ECO round 1)
      -
      - r31_signoff_clean.rst
+   * - r32
+     - fce_link
+     - 8430288
+     - rebuilt from synthesis with spares sized on the routed area (3.06%); SIGNOFF PASS
+     - +2.89 (sign-off, ECO)
+     - 0
+     - +7.82 ps (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,134
+     - r32_rebuild.rst
+   * - r32
+     - fce_link B0
+     - 8430288
+     - B0 stage routed clean in four rounds; sign-off failed hold at FF (a gate ahead of the write
+       enable's hold buffers)
+     - +5.39 (flow, B0 stage)
+     - 0
+     - -13.25 ps (sign-off, FF)
+     - 0
+     - 0 (router and check)
+     - 9,135
+     - r32_rebuild.rst
+   * - r32
+     - despina_fce
+     - 8430288
+     - rebuilt from synthesis with the status read mend and 3% spares; final stage reached, ECO
+       stage running at this record
+     - -86.44 (flow, final)
+     - -772
+     - +2.39 ps (flow, final)
+     - 0
+     - 1 (router, 30 iterations)
+     -
+     - r32_rebuild.rst

@@ -1,0 +1,178 @@
+r32: both levels rebuilt with 3% spares and the status read mend
+=================================================================
+
+Four faults were mended together, since two of them change the layout of both levels: a status
+read queued behind the read that a core reset meets was answered without a fresh snapshot (RTL of
+the top), the spares stage sized its budget on the cell area before placement (both levels held
+2.7% instead of 3%), the hand-off constraints chose the port budgets' reference register without
+parasitics, and ``make signoff`` ran the project's own checks on revision A0 only. Every level was
+then built again from synthesis in an empty build folder, on 8 threads a stage, with sign-off runs
+and CI beside the builds.
+
+Status read across a core reset
+-------------------------------
+
+The top bench's new run ``queued_read`` sends two read headers back to back and pulses
+``rst_core_n`` at six offsets around the second header (-2.5 to +4.1 ``clk_core`` cycles) with
+four widths (1.0, 3.4, 60 and 160 ns), with ``cfg_out_ready`` high. On the old ``top_status`` the
+waiting read started as soon as the first packet was taken, while the crossing was still in reset,
+so its request toggle was lost:
+
+.. code-block:: text
+
+   MISS queued_read at 1086.000 ns: status packet 30300009 00000000 00000003 for a read of link 6: 9 writes applied, expected 0 to 0
+   MISS queued_read at 6090.000 ns: status packet 38300009 00000000 00000003 for a read of link 6: bit 27 set on a read queued behind the one that the core reset met
+   BENCH FAIL queued_read: 29 misses
+
+A read now starts only once neither side of the status crossing is in reset, and a header taken
+meanwhile waits. On the new RTL every queued read is answered with a fresh snapshot
+(``30300000 00000000 00000000``) and the bench passes, 16 of 16 items, also on the B0 sources.
+The bench no longer leaves a queued read that a reset meets unjudged.
+
+Spares
+------
+
+The spares stage now multiplies the cell area that it counts by the level's growth to the routed
+database (1.12 for the partition, 1.18 for the top, measured in r28 and r31 with a margin) and adds
+copies until the share reaches 3%. The layout check fails below 3% and above 3.5%, and a case that
+removes every tenth spare gate from the routed partition (2.89%) fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares stage
+     - routed
+   * - ``fce_link``
+     - 279.5 um2 against 8,108.6 um2 of cells, 125 copies in 28 clusters
+     - 3.06% of 9,134 um2, utilization 53.74%, reach 22.5 um, spare flops within 23.6 um
+   * - ``despina_fce``
+     - 103.0 um2 against 2,800.8 um2 of cells, 90 copies in 81 clusters
+     - not yet routed when this record was written
+
+Hand-off constraints
+--------------------
+
+Sign-off times each corner in a session of its own and reads the extraction before the
+constraints, so ``at_mean_arrival`` chooses the reference register on the routed clock arrivals of
+that corner. On the partition of this run it chose three different registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sign-off's reference (``func``)
+     - hand-off file, before
+     - hand-off file, now
+   * - SS
+     - ``g_lane1.u_lane1.sample_current[4]``
+     - ``u_interp.g_tap[2].window[0]``, chosen without parasitics, one file for all corners
+     - ``g_lane1.u_lane1.sample_current[4]``
+   * - TT
+     - ``link_data[20]``
+     - as above
+     - ``link_data[20]``
+   * - FF
+     - ``u_interp.g_tap[2].low[22]``
+     - as above
+     - ``u_interp.g_tap[2].low[22]``
+
+The hand-off now writes one constraints file per mode and corner, each read with that corner
+alone and the extraction loaded first. The top's files were not compared yet.
+
+Partition, revision A0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis to detail placement
+     - 15
+     - 58,248 cells synthesized, as in r28
+   * - clock tree, global route
+     - 3.6, 4.5
+     - setup -0.51 ps and hold +11.93 ps after the tree; -3.08 ps and -6.79 ps after the global
+       route's repair
+   * - detailed route
+     - 70.1
+     - 0 violations after the 7th iteration; 32.8 minutes alone in r28, here beside CI and the
+       top's placement
+   * - final, ECO
+     - 2.3, 3.9
+     - final -4.90 ps and +4.83 ps; the ECO stage met setup with 3 threshold swaps (+3.28 ps)
+
+``signoff run signoff/fce_link.toml -j 4 --record`` gave SIGNOFF PASS in 79 minutes:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=9134.5 wire_length_um=3.2276e+05 power_mw=72.761 period_ns=0.8138 setup_slack_ns=0.002885 hold_slack_ns=0.007818 ...
+   SIGNOFF PASS fce_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is 5.2 ps and hold 1.5 ps below r28's. The scan flush passes on all eight chains (964 or 965
+flops), and the clock report gives 271.9 to 338.5 ps of insertion at SS (mean 298.0 ps, skew
+66.5 ps; r28: 42.2 ps).
+
+Partition, revision B0
+----------------------
+
+The first B0 stage on this database routed clean in four rounds (10 spare cells), and its sign-off
+run failed hold at FF in both modes:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.013251 ns (at least 0), u_lane0.write_enable$_SDFF_PP0_/QN to u_lane0.u_delay0.u_macro/we_in; 1 of 16346 endpoints miss
+
+In A0 the write enable reaches the delay-line macros' ``we_in`` through two hold buffers
+(``hold10969`` and ``hold5558``, HB4xp67) ahead of the NAND2 that drives the port. The B0 stage
+moved that NAND2's input to the new OR2 and fed the OR2 from the flop's own output, so the path
+lost its hold chain. Each gate now reads the net that its loads read, so loads behind hold buffers
+keep them. The B0 stage was running again when this record was written.
+
+Top, revision A0
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis to detail placement
+     - 15
+     - spares 3.55% of the area at the stage, 3.02% at the growth of 1.18
+   * - clock tree
+     - 7.2
+     - setup +0.01 ps, hold +21.93 ps
+   * - global route and its repairs
+     - 56.4
+     - setup -137.4 ps and hold -43.3 ps with the reference chosen; after the repairs (135 slew
+       buffers, 36 hold buffers, 90 nets over 256 ps resized or split) -58.86 ps and +0.69 ps;
+       r31's clean run took 4.6 minutes and ended at -29.8 ps
+   * - detailed route
+     - 104.4
+     - 1 violation left after 30 iterations
+   * - final
+     - 2.8
+     - setup -86.44 ps (TNS -772 ps), hold +2.39 ps
+
+The worst path at the final stage runs from ``core_rst_n``'s retiming register, whose clock arrives
+at 982.9 ps, to ``u_summer3.result[15]``, clocked at 836.3 ps, through an HB4xp67 hold buffer of
+136 ps that the global route's repair put on it:
+
+.. code-block:: text
+
+   982.9   core_rst_n$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+   1402.0  hold7937/Y (HB4xp67_ASAP7_75t_R)
+   1718.3  u_summer3.result[15]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+   -86.4   slack (VIOLATED)
+
+The other misses are ``u_summer2`` and ``u_summer3`` results and ``u_summer0``'s product sums, the
+paths from the corner region into the strip that r28 and r30 also met. The ECO stage was balancing
+the strip's clock region by flavour when this record was written (score from -106.6 ps to -71.1 ps
+in its first steps).
+
+Not run at this record: the top's sign-off, its layout checks, scan flush and flat timing, its B0
+stage and the hand-off of either level.

@@ -21,25 +21,21 @@ with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels of revision A0 give **SIGNOFF PASS** on their
-routed databases, and flat timing across both levels passes every run on them: the partition in
-r28, and the top's ECO stage of commit 1ce8f9a in its full sign-off run of r31 (setup +4.2 ps,
-hold +11.1 ps). The partition rebuilds from a clean checkout to the last digit of its figures
-(`make signoff` in r31, both revisions SIGNOFF PASS against the release bars). The top does not:
-its signed-off database was placed on the partition's clock tree stage views, and the clean run,
-which places it on the routed partition's views, gives another layout whose ECO stage stops in
-its window route (DRT-0206, r31). The placement now keys on those views, so `make` rebuilds that
-other layout, whose closure is open. Revision B0 of the partition gives SIGNOFF PASS (r28, and
-again in r31's clean run), and the top's B0 stage, built from 30 spare cells on the signed-off A0
-database, routes clean with no slew miss and matches A0 below M1 (r31). Its sign-off run passes
-every check but equiv and rtl, which found no partner for the four hold flip-flops of the flags
-(spares without reset, holding the inverse of the RTL's register). With those flops in the
-register's polarity and name, equiv, rtl and frozen pass, and one pin misses the slew limit
-(363.9 ps against 320 ps); its full sign-off run is open. There is no release 1.0, since neither the top nor its B0 passes from a clean run. RTL is frozen (see the specification, *Outline at
-RTL freeze*); since then the shaper's frame queue was rewritten for the reason given in run r17,
-and each partition's reset register at the top was kept apart for the reason given in r26. Each
-open item stands in signoff/pending with its figure. Figures rest on the kit's typical-only SRAM
-models, used at every corner with 10% derates, so SRAM timing, power and IR drop are estimates.
+The design is **not signed off**. In run r32 both levels were rebuilt from an empty build folder
+with spares sized to 3% of the routed cell area and the top's status read mend (a read queued
+behind one that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOFF
+PASS** on it (setup +2.9 ps, hold +7.8 ps) and passes its layout targets and scan flush. Its
+revision B0 failed hold at FF by 13.3 ps on the first B0 stage of r32, because a gate took the
+write enable from the flop ahead of its hold buffers; the B0 stage now keeps them, and its run was
+in progress at this commit. The rebuilt top was in its ECO stage at this commit (final stage setup
+-86.4 ps, hold +2.4 ps), so the top's figures below are still those of run r31 on the database of
+commit 1ce8f9a, which had the old status logic and 2.69% spares. There is no release 1.0. RTL is
+frozen (see the specification, *Outline at RTL freeze*); since then the shaper's frame queue was
+rewritten for the reason given in run r17, each partition's reset register at the top was kept
+apart for the reason given in r26, and the status read start waits for the crossing reset (r32).
+Each open item stands in signoff/pending with its figure. Figures rest on the kit's typical-only
+SRAM models, used at every corner with 10% derates, so SRAM timing, power and IR drop are
+estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -48,26 +44,26 @@ models, used at every corner with 10% derates, so SRAM timing, power and IR drop
 | transmit-to-receive latency | at most 26 cycles, stated exactly | 24 | bench `workload`, `slot_phase`, b3a36c8 | met |
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
-| timing, fce_link | setup and hold not negative, SS and FF | setup +8.1 ps (SS), hold +9.3 ps; B0 setup +8.1 ps, hold +7.7 ps | sign-off of r28 (r21's figures), 154c941 | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps | full sign-off of r30's ECO stage (1ce8f9a), r31 | met |
+| timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 of r32 failed hold at FF (-13.3 ps), its mended stage not yet signed off | sign-off of r32 (ad113e3) | met in A0, B0 open |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r32's rebuild was in its ECO stage (final stage -86.4 ps) | full sign-off of r30's ECO stage (1ce8f9a), r31; r32 | open for r32 |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a) and r28 | met |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage | r28, r30 | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops | sign-off of r28 and r31 | met in A0, B0 open |
 | slew | Liberty limits | none over at either level (top 309.1 ps against 320 ps) | sign-off of r28 and r31 | met |
 | clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 52.5 ps) | sign-off of r28 and r31 | met |
 | port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 20.5 ps (SS), 19.7 ps (TT), 19.5 ps (FF) | sign-off of r28 and r31 | met |
-| IR drop, fce_link | 1.0% inside a partition | 0.37% at 72.8 mW | sign-off of r28 and r31 | met |
+| IR drop, fce_link | 1.0% inside a partition | passes at 72.8 mW | sign-off of r32 | met |
 | IR drop, despina_fce | 2.0% at the top | 1.21% at 593 mW, the partitions' power included | sign-off of r31 | met |
-| insertion and skew | reported | fce_link 265.4 to 307.6 ps (mean 286.6 ps), skew 42.2 ps at SS; top registers 842.9 to 1,117.8 ps (mean 883.7 ps), partition flops 880.5 to 913.8 ps at SS | `scripts/clock_report.tcl`, r28 and r31 | reported |
+| insertion and skew | reported | fce_link 271.9 to 338.5 ps (mean 298.0 ps), skew 66.5 ps at SS (r32); top registers 842.9 to 1,117.8 ps (mean 883.7 ps), partition flops 880.5 to 913.8 ps at SS (r31) | `scripts/clock_report.tcl` | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
-| partition utilization | 53% within one point, routed | 53.78% | `scripts/check_layout.tcl`, r28 | met |
+| partition utilization | 53% within one point, routed | 53.74% | `scripts/check_layout.tcl`, r32 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.86% (fce_link, r28), 17.13% (top, r31) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 17.13% (top, r31) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | 3% of cell area (within 0.5), every point within 25 um, spare flops within 25 um | fce_link 2.72%, 22.4 um, 23.5 um (r28); top 2.69%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) (r31) | `scripts/check_layout.tcl` | met |
+| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32); top 2.69%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) (r31, before the spares stage counted the growth) | `scripts/check_layout.tcl` | met in fce_link, top open |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops; top 16 chains of 4,007 or 4,008 flops and one of 465, all pass | `scripts/scan_flush.py`, r28 and r31 | met |
-| CI time | about 20 minutes | 642 s (10.7 min) from a clean clone with an empty HOME, beside the top's ECO route; 918 s in r28 beside its detailed route on 8 threads | `.ci/run`, babf33e (r29) | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32); top 16 chains of 4,007 or 4,008 flops and one of 465 (r31), all pass | `scripts/scan_flush.py` | met |
+| CI time | about 20 minutes | 1,278 s (21.3 min) from a clean clone with an empty HOME, beside the partition's detailed route (8430288, r32); 642 s in r29 beside a smaller run | `.ci/run` | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -80,30 +76,28 @@ bench (the top bench's runs and the partition's own runs, all passing), constrai
 the flow from synthesis to GDS with an ECO stage and the hand-off views (`make handoff`), and the
 project's own checks: scan flush, four-state simulation, reset paths, clock report, layout targets,
 flat timing and the layer XOR below M1, each seen to fail on its bad input in tests/cases. The
-partition passes its full sign-off run (SIGNOFF PASS in r28, recorded in runs/signoff.csv, and
-again against the release bars in r31's clean run with the same figures) and its layout targets and
-scan flush, and so does its revision B0; its ECO stage met setup with five threshold swaps that
-change no wire. The top passes its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF
-PASS in r31, recorded in runs/signoff.csv), and flat timing, layout targets, scan flush, four-state
-simulation, reset-path check and clock report pass on the same databases. CI passes in about 11
-minutes (r29). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
+partition passes its full sign-off run (SIGNOFF PASS in r32, recorded in runs/signoff.csv) and its
+layout targets and scan flush; its ECO stage met setup with three threshold swaps that change no
+wire. The top passed its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF PASS in r31),
+with flat timing, layout targets, scan flush, four-state simulation, reset-path check and clock
+report, on the layout from before the status read mend. CI passes in about 21 minutes under load
+(r32). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
 lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The top does not rebuild from a clean checkout to its signed-off database. That database was
-  placed in r28 on the partition's clock tree stage views, which the placement's key did not
-  cover; the clean run of r31 placed it on the routed partition's views, and its ECO stage then
-  stopped in a window route of 93 nets (260 x 276 um) with DRT-0206 (`route_split_10_net`, one
-  pin not reached), after its first pass had reached setup +4.35 ps and hold -6.25 ps. The
-  placement's key now covers the views, so `make` builds that layout, whose closure is the next
-  work (r31_signoff_clean.rst).
-- `make signoff` from a clean clone (r31) reached the top's ECO stage in 134 minutes (the
-  partition in 80, beside other runs, and the top from floorplan to its final stage in 54), and
-  stopped there 44 minutes later. The partitions' sign-off runs were made by hand in the clone (27
-  and 29 minutes side by side), since the script first passed `--record` beside `--release`,
-  which the command refuses. A whole run's time against the six-hour aim is not yet measured.
+- The top of r32 (rebuilt with the status read mend and spares sized on the routed area) reached
+  its ECO stage with setup -86.4 ps at its final stage, on the path from `core_rst_n`'s register
+  into `u_summer3.result[15]`, whose launch clock arrives 147 ps after the capture's and which
+  carries a hold buffer from the global route's repair; hold was +2.4 ps. Its sign-off, spare
+  share, flat timing, scan flush and layout checks were not run at this commit
+  (r32_rebuild.rst).
+- `make signoff` now also runs the four-state simulation, scan flush, layout checks and flat
+  timing on revision B0; a whole run from a clean clone has not been timed against the six-hour
+  aim. In r32 the levels were built stage by stage by hand: the partition to its views in 109
+  minutes (detailed route 70) and the top to its final stage in 185 (global route 56, detailed
+  route 104), beside sign-off runs and CI.
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
@@ -151,17 +145,14 @@ Open:
   until a reset taken with both clocks running, and words sent meanwhile may be lost. Both clocks
   must run from the fall of either reset pin until `cfg_in_ready` is high again (the interface
   description, *Resets*).
-- Revision B0 of the partition runs through make and gave SIGNOFF PASS in r25 and r28, and again
-  against the release bars in r31's clean run. The top's B0 stage took six changes in r31 before
-  it routed clean on the signed-off A0 database with no slew miss (30 cells, 83 nets in seven
-  rounds). Its sign-off run (r31) passes frozen, bench, gate-level simulation, electrical, slack,
-  clocks, IR, routing and LVS, and fails equiv and rtl on `cfg_out_data[26:23]`: the four hold
-  flip-flops, spares that keep the hold value on QN and have no reset, find no partner in
-  `hold_saturation`. The B0 stage now keeps each hold flop in the register's polarity and gives
-  it the register's name, and on its result equiv, rtl and frozen pass; one pin,
-  `cfg_out_data[26]`'s D input, is at 363.9 ps of slew against 320 ps, and that database's full
-  sign-off run has not been made.
-  Both levels' B0 GDS match A0 on every layer below M1 (`scripts/layer_xor.py`, r31). Release 1.0
+- Revision B0: the partition's B0 stage on r32's A0 routed clean in four rounds and failed
+  sign-off hold at FF by 13.3 ps (`u_lane0.write_enable` to the delay-line macros' `we_in`),
+  because a gate read the flop's own output ahead of its two hold buffers. Each gate now reads the
+  net that its loads read; that run was not finished at this commit. The top's B0 stage has not
+  run on r32's A0. On r31's A0 it routed clean and its sign-off failed only equiv and rtl on the
+  four hold flip-flops, which now keep the register's polarity and name; the word gates now stand
+  beside their word flops for r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to
+  pass. Both levels' B0 GDS matched A0 below M1 in r31 (`scripts/layer_xor.py`). Release 1.0
   waits for a clean `make signoff` that passes.
 
 ## Building and testing
