@@ -56,8 +56,8 @@ With two lanes the change takes 8 cells in each partition.
 Gates as run
 ~~~~~~~~~~~~
 
-The partition's B0 stage (``flow/eco_b0.tcl``, run by ``make fce_link-b0-gds``) took these spare cells on the routed
-A0 database, each the nearest free one of its cell to the register and the loads that it serves. Every load of an
+The partition's B0 stage (``flow/eco_b0.tcl``, run by ``make fce_link-b0-gds``) took these spare
+cells on the routed A0 database of run r32, each the nearest free one of its cell to the register and the loads that it serves. Every load of an
 enable reads the register's inverted output, so each AND2 of the list is an OR2 of the two inverted
 outputs. Synthesis merged registers of equal next state into the kept ones: the pending and parity
 loads of both lanes share one D net, and their flops also carry the link's ``slot_start``. The
@@ -66,8 +66,9 @@ sample registers or parity, and every other load stays on its flop. The slot's v
 registered at the transmit port, 50 to 90 um from the lanes, where one small buffer drives it, so
 each lane takes it through a spare buffer of its own, which also feeds the moved input of the
 clock-gate enable's OR tree. Without these buffers the flag reached the OR2 inputs with a slew of
-365 ps, over the limit of 320 ps. The run used 10 cells and routed 34 nets again: 10 new, 22
-whose connections changed and 2 held nets that the router moved.
+365 ps, over the limit of 320 ps. Each gate reads the net that its loads read, so loads behind
+the register's hold buffers keep them. The run used 10 cells and routed 35 nets again in four rounds, 6 of them held nets that the
+router moved.
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +77,16 @@ whose connections changed and 2 held nets that the router moved.
    * - instance
      - cell
      - function
-   * - ``spare17_64_BUFx2``
+   * - ``spare17_62_BUFx2``
      - ``BUFx2_ASAP7_75t_L``
      - ``slot_valid, inverted, for g_lane1.u_lane1``
-   * - ``spare17_34_OR2x2``
+   * - ``spare24_33_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``g_lane1.u_lane1.write_enable AND slot_valid, inverted``
    * - ``spare17_36_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``g_lane1.u_lane1.pointer_advance AND slot_valid, inverted``
-   * - ``spare24_33_OR2x2``
+   * - ``spare24_35_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``g_lane1.u_lane1.pending_load AND slot_valid, inverted``
    * - ``spare17_35_OR2x2``
@@ -100,7 +101,7 @@ whose connections changed and 2 held nets that the router moved.
    * - ``spare14_34_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``u_lane0.pointer_advance AND slot_valid, inverted``
-   * - ``spare5_33_OR2x2``
+   * - ``spare5_41_OR2x2``
      - ``OR2x2_ASAP7_75t_L``
      - ``u_lane0.pending_load AND slot_valid, inverted``
    * - ``spare14_35_OR2x2``
@@ -114,10 +115,11 @@ the corner-to-corner rule of M2 and M3 (20 nm), so a first run left 7 corners of
 close to held nets. Each round of the stage therefore checks the spliced wiring again in the edited
 database, where every net is a routed net, and a held net that a violation pairs with a changed
 net stays a routed net in the next round. The router then spaces from it by every rule and moves it
-only where no other way is left. The run took three rounds and 43 minutes on 8 threads. The check
-named 7 held nets after the first round and one more after the second, where a rerouted changed net
-came within 20 nm of another corner, and found nothing after the third. Of the 8 held nets that
-stayed routed nets, the router moved 2 (``_009680_`` and ``net4442``).
+only where no other way is left. In r32 the stage took four rounds and 98 minutes on 8 threads,
+most of it in the router's iterations on one violation in a window of 134.6 x 155 um. The check
+named 11 held nets after the first round, 4 after the second and 2 after the third, and found
+none after the fourth. Of the 17 held nets that stayed routed nets, the router moved 6. Setup was
++5.39 ps and hold +3.45 ps on the flow's extraction.
 
 The B0 synthesis that the equivalence check compares with this layout keeps ``slot_start`` as a
 register of its own. Merged, it went into lane 1's parity load register, where the A0 layout holds

@@ -37,6 +37,12 @@ database (1.12 for the partition, 1.18 for the top, measured in r28 and r31 with
 copies until the share reaches 3%. The layout check fails below 3% and above 3.5%, and a case that
 removes every tenth spare gate from the routed partition (2.89%) fails it.
 
+The top's cell area grew by 21% after the spares stage in this run, against 16% in r31, because
+its global route's repairs added more cells (135 slew buffers, 36 hold buffers and the resized
+cells of 90 nets), so it ends at 2.96% at its final stage, and the ECO stage only adds cells. The
+top's growth setting is now 1.25 for its next build, which gives 3.1% at r32's growth and 3.2% at
+r31's. The top of this record was built with 1.18 (commit 8430288).
+
 .. list-table::
    :header-rows: 1
 
@@ -48,7 +54,8 @@ removes every tenth spare gate from the routed partition (2.89%) fails it.
      - 3.06% of 9,134 um2, utilization 53.74%, reach 22.5 um, spare flops within 23.6 um
    * - ``despina_fce``
      - 103.0 um2 against 2,800.8 um2 of cells, 90 copies in 81 clusters
-     - not yet routed when this record was written
+     - 2.96% of 3,483 um2 at the final stage, a miss; reach 22.3 um, spare flops within 23.6 um
+       (``clk_core``) and 24.2 um (``clk_cfg``)
 
 Hand-off constraints
 --------------------
@@ -129,7 +136,19 @@ In A0 the write enable reaches the delay-line macros' ``we_in`` through two hold
 (``hold10969`` and ``hold5558``, HB4xp67) ahead of the NAND2 that drives the port. The B0 stage
 moved that NAND2's input to the new OR2 and fed the OR2 from the flop's own output, so the path
 lost its hold chain. Each gate now reads the net that its loads read, so loads behind hold buffers
-keep them. The B0 stage was running again when this record was written.
+keep them (commit 81f682a). The stage ran again in four rounds and 98 minutes, with setup +5.39 ps
+and hold +3.45 ps on the flow's extraction (hold -13.25 ps before). ``signoff run signoff/fce_link_b0.toml -j 4 --record`` then gave
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=9134.5 wire_length_um=3.2305e+05 power_mw=72.793 period_ns=0.8138 setup_slack_ns=0.001539 hold_slack_ns=0.007106 ...
+   SIGNOFF PASS fce_link_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+
+On this B0 database the layout targets pass as in A0 (spares 3.06%, utilization 53.74%), the scan
+flush passes on all eight chains, and the four-state simulation of the B0 sources passes
+(``make xprop-b0``).
 
 Top, revision A0
 ----------------
@@ -170,9 +189,30 @@ at 982.9 ps, to ``u_summer3.result[15]``, clocked at 836.3 ps, through an HB4xp6
    -86.4   slack (VIOLATED)
 
 The other misses are ``u_summer2`` and ``u_summer3`` results and ``u_summer0``'s product sums, the
-paths from the corner region into the strip that r28 and r30 also met. The ECO stage was balancing
-the strip's clock region by flavour when this record was written (score from -106.6 ps to -71.1 ps
-in its first steps).
+paths from the corner region into the strip that r28 and r30 also met.
 
-Not run at this record: the top's sign-off, its layout checks, scan flush and flat timing, its B0
-stage and the hand-off of either level.
+The ECO stage's first pass balanced the clock regions by flavour in 25 steps (the strip's region
+later, the corner region and region 415 earlier; score from -106.6 ps to -30.3 ps), then took setup
+from -21.2 ps to +3.35 ps with threshold swaps on the worst paths, leaving hold at -4.34 ps, one
+router violation (``rx3_data[16]`` against a supply strap, whose pin moves by 0.036 um), 4 nets over
+the slew limit and 21 clock pins over 63 ps. Its repairs changed 20 cells and added or resized 12
+(8 hold buffers, 4 larger drivers), moved 60 port registers to other clock leaves, and left 65 nets
+to route in four windows. Three windows routed; the largest, 51 nets in 263.4 x 225.1 um over the
+notch's corner region, held 18 violations after 18 of its 30 iterations (315 after the first, 5 at the fewest, in
+the 13th to 16th), about 58 minutes in, when the stage was stopped. The stage's DRT-0206 retry was
+not needed by then.
+
+Not run in this round: the top's sign-off, its flat timing, hand-off and layout checks on a routed
+ECO database, its B0 stage and the layer XOR of either level. On the top's final stage the layout
+targets pass except the spare share (2.96%), and the scan flush ran on its netlist:
+16 chains of 4,007 or 4,008 flops and one of 466 on ``clk_cfg`` shift through with the eight
+partitions' netlists (``SCAN FLUSH PASS``, 928 s).
+
+
+Other checks
+------------
+
+CI (``.ci/run`` in a clean clone of commit 8430288 with an empty HOME) passed 17 steps in 1,278 s,
+beside the partition's detailed route on 8 threads. ``make xprop-b0`` passes on the B0 sources, and
+the four-state run fails as it must on the B0 copy with the link enable's reset removed. The
+reset-path check and ``make signoff`` as one run were not run in this round.

@@ -463,12 +463,23 @@ fill, taps or macros.
    * - r32
      - despina_fce
      - 8430288
-     - rebuilt from synthesis with the status read mend and 3% spares; final stage reached, ECO
-       stage running at this record
+     - rebuilt from synthesis with the status read mend; final stage at 2.96% spares; ECO stage's
+       first pass +3.35 ps and -4.34 ps, its window route of 51 nets stopped with 18 violations
      - -86.44 (flow, final)
      - -772
      - +2.39 ps (flow, final)
      - 0
      - 1 (router, 30 iterations)
-     -
+     - 3,483
+     - r32_rebuild.rst
+   * - r32
+     - fce_link B0
+     - 81f682a
+     - B0 stage again, each gate on the net that its loads read: four rounds, SIGNOFF PASS
+     - +1.54 (sign-off, B0)
+     - 0
+     - +7.11 ps (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,135
      - r32_rebuild.rst

@@ -53,15 +53,15 @@ fce_link_b0,bench_cycles,40106
 fce_link_b0,bench_latency_cycles,24
 fce_link_b0,bench_sample_interval_cycles,5
 fce_link_b0,bench_shaper_cycles,2172
-fce_link_b0,cell_area_um2,9146.5
+fce_link_b0,cell_area_um2,9134.46
 fce_link_b0,core_area_um2,30314.3
 fce_link_b0,die_area_um2,31414.4
 fce_link_b0,excepted_endpoints,0
 fce_link_b0,exceptions,2
-fce_link_b0,hold_slack_ns,0.007677
+fce_link_b0,hold_slack_ns,0.007106
 fce_link_b0,period_ns,0.8138
-fce_link_b0,power_mw,72.7832
-fce_link_b0,setup_slack_ns,0.008113
+fce_link_b0,power_mw,72.7932
+fce_link_b0,setup_slack_ns,0.001539
 fce_link_b0,synth_cells,57623
 fce_link_b0,timed_endpoints,32810
-fce_link_b0,wire_length_um,322773
+fce_link_b0,wire_length_um,323051

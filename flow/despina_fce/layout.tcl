@@ -105,8 +105,8 @@ set spare_reach 25
 set spare_margin 0.1
 set spare_step 2.5
 set spare_share 0.03
-# routed cell area over the area at the spares stage: about 1.16 in r31, with a margin
-set spare_growth 1.18
+# routed cell area over the area at the spares stage: about 1.16 in r31 and 1.21 in r32, with a margin
+set spare_growth 1.25
 set spare_flavour L
 set spare_mix {NOR2x1 2 AND2x2 1 OR2x2 1 AO22x1 1 SDFHx1 1}
 set spare_clock clk_core

@@ -11,7 +11,7 @@ decodes configuration packets on its own 250 MHz clock.
 
 ![fce_link routed](runs/fce_link_routed.png)
 
-One routed partition (run r21, 156 x 201 um, ECO stage): the 256x64 SRAM columns on the west and
+One routed partition (run r32, 156 x 201 um, ECO stage): the 256x64 SRAM columns on the west and
 east edges, the four 128x64 macros at the north, signal wiring on M2 to M5.
 
 ![despina_fce routed](runs/despina_fce_routed.png)
@@ -22,20 +22,21 @@ with its M6 wiring, the corner region and the notch.
 ## Targets and results
 
 The design is **not signed off**. In run r32 both levels were rebuilt from an empty build folder
-with spares sized to 3% of the routed cell area and the top's status read mend (a read queued
-behind one that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOFF
-PASS** on it (setup +2.9 ps, hold +7.8 ps) and passes its layout targets and scan flush. Its
-revision B0 failed hold at FF by 13.3 ps on the first B0 stage of r32, because a gate took the
-write enable from the flop ahead of its hold buffers; the B0 stage now keeps them, and its run was
-in progress at this commit. The rebuilt top was in its ECO stage at this commit (final stage setup
--86.4 ps, hold +2.4 ps), so the top's figures below are still those of run r31 on the database of
-commit 1ce8f9a, which had the old status logic and 2.69% spares. There is no release 1.0. RTL is
-frozen (see the specification, *Outline at RTL freeze*); since then the shaper's frame queue was
-rewritten for the reason given in run r17, each partition's reset register at the top was kept
-apart for the reason given in r26, and the status read start waits for the crossing reset (r32).
-Each open item stands in signoff/pending with its figure. Figures rest on the kit's typical-only
-SRAM models, used at every corner with 10% derates, so SRAM timing, power and IR drop are
-estimates.
+with spares sized on the routed cell area and the top's status read mend (a read queued behind one
+that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOFF PASS** on it
+(setup +2.9 ps, hold +7.8 ps) and passes its layout targets (spares 3.06%) and scan flush, and so
+does its revision B0 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps
+until the gates kept the write enable's hold buffers. The rebuilt top reached its final stage at
+setup -86.4 ps with 2.96% spares, short of the 3% target, and its ECO stage reached +3.35 ps and
+-4.34 ps before its window route, which had not converged when it was stopped. The top's
+sign-off figures below are therefore still those of run r31 on the database of commit 1ce8f9a,
+which has the old status logic and 2.69% spares, and the top's B0 has no sign-off run on r32.
+There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
+the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
+register at the top was kept apart for the reason given in r26, and the status read's start waits
+for the crossing reset (r32). Each open item stands in signoff/pending with its figure. Figures rest
+on the kit's typical-only SRAM models, used at every corner with 10% derates, so SRAM timing, power
+and IR drop are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -44,8 +45,8 @@ estimates.
 | transmit-to-receive latency | at most 26 cycles, stated exactly | 24 | bench `workload`, `slot_phase`, b3a36c8 | met |
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
-| timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 of r32 failed hold at FF (-13.3 ps), its mended stage not yet signed off | sign-off of r32 (ad113e3) | met in A0, B0 open |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r32's rebuild was in its ECO stage (final stage -86.4 ps) | full sign-off of r30's ECO stage (1ce8f9a), r31; r32 | open for r32 |
+| timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 setup +1.5 ps, hold +7.1 ps (the first B0 stage of r32 failed hold at FF by 13.3 ps) | sign-off of r32 (8430288, B0 81f682a) | met |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r32's rebuild: final stage -86.4 ps, ECO first pass +3.35 ps and -4.34 ps, not routed | full sign-off of r30's ECO stage (1ce8f9a), r31; flow of r32 | open for r32 |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a) and r28 | met |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage | r28, r30 | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops | sign-off of r28 and r31 | met in A0, B0 open |
@@ -60,9 +61,9 @@ estimates.
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
 | SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 17.13% (top, r31) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32); top 2.69%, 22.3 um, 22.9 um (`clk_core`) and 21.4 um (`clk_cfg`) (r31, before the spares stage counted the growth) | `scripts/check_layout.tcl` | met in fce_link, top open |
+| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 2.96%, 22.3 um, 23.6 um (`clk_core`) and 24.2 um (`clk_cfg`) at r32's final stage | `scripts/check_layout.tcl` | met in fce_link, missed at the top |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32); top 16 chains of 4,007 or 4,008 flops and one of 465 (r31), all pass | `scripts/scan_flush.py` | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r32's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
 | CI time | about 20 minutes | 1,278 s (21.3 min) from a clean clone with an empty HOME, beside the partition's detailed route (8430288, r32); 642 s in r29 beside a smaller run | `.ci/run` | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
@@ -88,11 +89,17 @@ Review case C5 is closed as no fault: port budgets count from the mean clock arr
 Open:
 
 - The top of r32 (rebuilt with the status read mend and spares sized on the routed area) reached
-  its ECO stage with setup -86.4 ps at its final stage, on the path from `core_rst_n`'s register
-  into `u_summer3.result[15]`, whose launch clock arrives 147 ps after the capture's and which
-  carries a hold buffer from the global route's repair; hold was +2.4 ps. Its sign-off, spare
-  share, flat timing, scan flush and layout checks were not run at this commit
-  (r32_rebuild.rst).
+  setup -86.4 ps at its final stage, on the path from `core_rst_n`'s register into
+  `u_summer3.result[15]`, whose launch clock arrives 147 ps after the capture's and which carries
+  a hold buffer from the global route's repair. Its ECO stage's first pass reached setup +3.35 ps
+  and hold -4.34 ps with clock balance and threshold swaps; the window route of its 51 changed nets
+  over the corner region held 18 violations after 18 of 30 iterations (5 at the fewest) when it
+  was stopped. Sign-off,
+  flat timing, hand-off and B0 of the rebuilt top have not run (r32_rebuild.rst).
+- The top's spares are 2.96% of its cell area at r32's final stage, under the 3% target: its area
+  grew by 21% after the spares stage, against the 18% that the stage allowed for (16% in r31),
+  because the global route's repairs added more cells. The stage now allows for 25%, which the
+  next build has to show.
 - `make signoff` now also runs the four-state simulation, scan flush, layout checks and flat
   timing on revision B0; a whole run from a clean clone has not been timed against the six-hour
   aim. In r32 the levels were built stage by stage by hand: the partition to its views in 109
@@ -145,15 +152,15 @@ Open:
   until a reset taken with both clocks running, and words sent meanwhile may be lost. Both clocks
   must run from the fall of either reset pin until `cfg_in_ready` is high again (the interface
   description, *Resets*).
-- Revision B0: the partition's B0 stage on r32's A0 routed clean in four rounds and failed
-  sign-off hold at FF by 13.3 ps (`u_lane0.write_enable` to the delay-line macros' `we_in`),
-  because a gate read the flop's own output ahead of its two hold buffers. Each gate now reads the
-  net that its loads read; that run was not finished at this commit. The top's B0 stage has not
-  run on r32's A0. On r31's A0 it routed clean and its sign-off failed only equiv and rtl on the
-  four hold flip-flops, which now keep the register's polarity and name; the word gates now stand
-  beside their word flops for r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to
-  pass. Both levels' B0 GDS matched A0 below M1 in r31 (`scripts/layer_xor.py`). Release 1.0
-  waits for a clean `make signoff` that passes.
+- Revision B0: the partition's B0 stage on r32's A0 failed sign-off hold at FF by 13.3 ps
+  (`u_lane0.write_enable` to the delay-line macros' `we_in`) while a gate read the flop's own
+  output ahead of its two hold buffers; each gate now reads the net that its loads read, and the
+  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's A0. On r31's A0 it
+  routed clean and its sign-off failed only equiv and rtl on the four hold flip-flops, which now
+  keep the register's polarity and name; the word gates now stand beside their word flops for
+  r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to pass. Both levels' B0 GDS
+  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32. Release
+  1.0 waits for a clean `make signoff` that passes.
 
 ## Building and testing
 
@@ -171,9 +178,9 @@ constraints by mode and corner) into build/handoff/a0, and those of revision B0 
 bench with revision B0's changes, and `make b0-function`, `make b0-on-a0` and `make b0-cases` run
 its sign-off function checks, its runs on A0 (which must fail) and its bad inputs.
 `make signoff` builds both revisions of both levels, runs `signoff` on each of the four
-configurations and the project's own checks (scan flush, four-state simulation, reset paths, clock
-report, layout targets, flat timing on the sign-off runs' netlists and extractions, and the layer
-XOR), running side by side what does not depend on each other; `make signoff RELEASE=1` runs the
+configurations and the project's own checks (scan flush, four-state simulation, layout targets
+and flat timing on the sign-off runs' netlists and extractions, each on both revisions, and the
+reset paths, clock report and layer XOR), running side by side what does not depend on each other; `make signoff RELEASE=1` runs the
 four configurations against the release bars. It takes hours and runs outside CI, and each step's
 time goes to build/signoff_logs/times. Each stage keys on the content of its inputs, so
 a stage runs again only when they change. Results go to build/, which is best made a link to a
