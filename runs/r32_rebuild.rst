@@ -85,7 +85,13 @@ that corner. On the partition of this run it chose three different registers:
      - ``u_interp.g_tap[2].low[22]``
 
 The hand-off now writes one constraints file per mode and corner, each read with that corner
-alone and the extraction loaded first. The top's files were not compared yet.
+alone and the extraction loaded first. ``make handoff-fce_link`` on the r32 partition gives the
+three ``func`` registers above. Its ``shift`` files name ``u_shaper.result_a[13]``,
+``u_shaper.u_butterfly.row_sum3[32]`` and ``u_shaper.u_butterfly.product_a_im[14]``, while
+sign-off names the ``func`` registers in both modes: with ``scan_en`` at 1 the timer passes no
+edge through the clock gates held open, so their registers leave the mean in the hand-off session,
+and sign-off counts them. That mismatch is open (signoff/pending). The top's files were not
+compared.
 
 Partition, revision A0
 ----------------------
