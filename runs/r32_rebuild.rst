@@ -218,7 +218,8 @@ partitions' netlists (``SCAN FLUSH PASS``, 928 s).
 Other checks
 ------------
 
-CI (``.ci/run`` in a clean clone of commit 8430288 with an empty HOME) passed 17 steps in 1,278 s,
-beside the partition's detailed route on 8 threads. ``make xprop-b0`` passes on the B0 sources, and
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 steps in 1,278 s on commit
+8430288, beside the partition's detailed route on 8 threads, and in 1,131 s on commit 46a43b9 with
+the machine otherwise idle but for the partition's hand-off. ``make xprop-b0`` passes on the B0 sources, and
 the four-state run fails as it must on the B0 copy with the link enable's reset removed. The
 reset-path check and ``make signoff`` as one run were not run in this round.

@@ -64,7 +64,7 @@ and IR drop are estimates.
 | spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 2.96%, 22.3 um, 23.6 um (`clk_core`) and 24.2 um (`clk_cfg`) at r32's final stage | `scripts/check_layout.tcl` | met in fce_link, missed at the top |
 | channels | at most 12 um | 11.664 um | r28 | met |
 | scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r32's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
-| CI time | about 20 minutes | 1,278 s (21.3 min) from a clean clone with an empty HOME, beside the partition's detailed route (8430288, r32); 642 s in r29 beside a smaller run | `.ci/run` | met |
+| CI time | about 20 minutes | 1,131 s (18.9 min) from a clean clone with an empty HOME, on a quiet machine (46a43b9, r32); 1,278 s beside the partition's detailed route (8430288) | `.ci/run` | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -81,8 +81,7 @@ partition passes its full sign-off run (SIGNOFF PASS in r32, recorded in runs/si
 layout targets and scan flush; its ECO stage met setup with three threshold swaps that change no
 wire. The top passed its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF PASS in r31),
 with flat timing, layout targets, scan flush, four-state simulation, reset-path check and clock
-report, on the layout from before the status read mend. CI passes in about 21 minutes under load
-(r32). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
+report, on the layout from before the status read mend. CI passes in 19 minutes (r32). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
 lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
