@@ -93,8 +93,8 @@ Open:
   a hold buffer from the global route's repair. Its ECO stage's first pass reached setup +3.35 ps
   and hold -4.34 ps with clock balance and threshold swaps; the window route of its 51 changed nets
   over the corner region held 18 violations after 18 of 30 iterations (5 at the fewest) when it
-  was stopped. Sign-off,
-  flat timing, hand-off and B0 of the rebuilt top have not run (r32_rebuild.rst).
+  was stopped. Sign-off, flat timing, hand-off and B0 of the rebuilt top have not run
+  (r32_rebuild.rst).
 - The top's spares are 2.96% of its cell area at r32's final stage, under the 3% target: its area
   grew by 21% after the spares stage, against the 18% that the stage allowed for (16% in r31),
   because the global route's repairs added more cells. The stage now allows for 25%, which the
