@@ -125,10 +125,10 @@ so that the chip's registers on these paths see their edge when the block's regi
 port path. The block's port registers must lie within 5% of the period of the mean at every corner
 (40.7 ps for ``clk_core``). In the delivered constraints each budget names that register as its
 ``-reference_pin``. The register is chosen on the routed extraction when the constraints are read,
-and it differs between corners, so each corner has its own constraints file. The ``func`` files
-name the register that sign-off chose at that corner. The ``shift`` files do not yet: with
-``scan_en`` held at 1 the timer passes no edge through the clock gates, so the registers behind
-them leave the mean, while sign-off counts them and names the ``func`` register in both modes.
+and it differs between corners, so each corner has its own constraints file. Both modes name the
+register that sign-off chose in ``func`` at that corner. With ``scan_en`` held at 1 the timer
+passes no edge through the clock gates, so the hand-off applies the ``shift`` case analysis only
+after the register is chosen, and the registers behind the gates stay in the mean.
 
 Ports are driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF in the block's timing. The reset pins
 are asynchronous, and the block times only their wiring to its reset synchronizers, within one core

@@ -18,7 +18,23 @@ read_db $::env(DATABASE)
 # differs between corners, so each corner has its own file.
 if {[info exists ::env(MODE)]} {
   read_spef $::env(SPEF)
+
+  # The timer passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en set while
+  # the constraints are read, the gated registers would leave the mean and shift would count its budgets from
+  # another register than func. The case analysis is therefore applied once the constraints are read, and both modes
+  # count from the register that sign-off chooses.
+  set held_cases {}
+  rename set_case_analysis set_case_analysis_now
+  proc set_case_analysis {args} {
+    lappend ::held_cases $args
+  }
   read_sdc constraints/$level.$::env(MODE).sdc
+  rename set_case_analysis {}
+  rename set_case_analysis_now set_case_analysis
+  foreach case $held_cases {
+    set_case_analysis {*}$case
+  }
+
   write_sdc $out/$level.$::env(MODE).$corner.sdc
   exit
 }

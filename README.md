@@ -99,10 +99,9 @@ Open:
   grew by 21% after the spares stage, against the 18% that the stage allowed for (16% in r31),
   because the global route's repairs added more cells. The stage now allows for 25%, which the
   next build has to show.
-- The hand-off constraints name the port budgets' reference register that sign-off chose in mode
-  `func` at every corner (the partition in r32), but not in mode `shift`, where the timer passes no
-  edge through the clock gates that `scan_en` holds open and leaves their registers out of the
-  mean.
+- The hand-off constraints of the partition name the port budgets' reference register that
+  sign-off chose, in both modes and at every corner (r32). The top's have not been compared with
+  its sign-off run.
 - `make signoff` now also runs the four-state simulation, scan flush, layout checks and flat
   timing on revision B0; a whole run from a clean clone has not been timed against the six-hour
   aim. In r32 the levels were built stage by stage by hand: the partition to its views in 109
