@@ -24,6 +24,7 @@ set eco_split_buffer BUFx4_ASAP7_75t_L
 set eco_clock_slew_target 63
 set eco_passes 2
 set window [expr {0.05 * 813.8}]
+set port_target [expr {0.7 * $window}]
 
 # A moved clock pin's nets are listed where the pin moves, so the other nets of its register keep their wires.
 proc cell_state {inst} {
@@ -188,7 +189,7 @@ proc chain_region {iterm} {
 }
 
 proc clock_score {port_pins} {
-  global window
+  global window port_target
   lassign [::clock_arrival::measure clk_core] name pins means
   set worst_port 0
   foreach iterm $port_pins {
@@ -200,8 +201,9 @@ proc clock_score {port_pins} {
   set hold [worst_hold]
   set port [expr {$window - 1 - $worst_port}]
   # A hold miss counts twice, since data cells of a faster flavour win back setup more readily than slower ones
-  # win back hold.
-  set missed [expr {min(0, $setup) + 2 * min(0, $hold) + min(0, $port)}]
+  # win back hold. A port register past the target counts half, so that the balance keeps the ports near the mean
+  # where it costs no timing.
+  set missed [expr {min(0, $setup) + 2 * min(0, $hold) + min(0, $port) + 0.5 * min(0, $port_target - $worst_port)}]
   return [list [expr {$missed + 0.01 * min($setup, $hold, $port)}] $setup $hold $worst_port]
 }
 
@@ -236,49 +238,84 @@ proc clock_flavours {} {
     }
   }
 
+  # port leaves
+  # Each port's registers hang on a leaf buffer of their own (clock_ports.tcl), which a flavour swap moves as one
+  # group. In r32 the balance left the receive groups of the strip 29 to 37 ps off the mean, and moving their 60
+  # registers to other leaves gave a window route of 51 nets that did not converge.
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkport_([a-z0-9]+)$} [$inst getName] -> port]} continue
+    dict lappend chains port_$port [list 1 $inst]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend members port_$port $iterm
+      }
+    }
+  }
+
   set score [clock_score $port_pins]
   puts [format "eco: clock regions: score %.2f ps (setup %.2f, hold %.2f, worst port register %.1f ps off the mean)" {*}$score]
+  # Each step takes the move with the largest gain. A move's gain changes little when another region moves, so the
+  # moves are tried in the order of their last gain, and the search stops once the best gain found is at least the
+  # last gain of every move not yet tried. A region that moves has both its moves tried again. Trying every move in
+  # every step took 2.6 minutes a step on the r32 top.
+  set last_gain {}
+  dict for {region stages} $chains {
+    if {[dict exists $members $region]} {
+      dict set last_gain [list $region slower] 1e9
+      dict set last_gain [list $region faster] 1e9
+    }
+  }
   for {set step 0} {$step < 40} {incr step} {
-    lassign [::clock_arrival::measure clk_core] name pins means
     set best {}
-    dict for {region stages} $chains {
-      if {![dict exists $members $region]} continue
+    set tried 0
+    foreach {key gain} [lsort -real -decreasing -stride 2 -index 1 $last_gain] {
+      if {$best ne "" && [lindex $best 0] - [lindex $score 0] >= $gain} break
+      lassign $key region direction
+      set table [expr {$direction eq "slower" ? $slower : $faster}]
 
-      # the region's mean offset at the slow corner, for the report
-      set sum 0
-      set count 0
-      foreach iterm [dict get $members $region] {
-        set found [clock_arrival $iterm]
-        if {![llength $found]} continue
-        set sum [expr {$sum + [dict get [lindex $found 1] slow]}]
-        incr count
+      # the first stage of the chain that can take the next flavour
+      set trial {}
+      foreach stage [lsort -integer -index 0 [dict get $chains $region]] {
+        set inst [lindex $stage 1]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour] || ![dict exists $table $flavour]} continue
+        set next ${base}_ASAP7_75t_[dict get $table $flavour]
+        replace_cell [$inst getName] $next
+        set trial [clock_score $port_pins]
+        replace_cell [$inst getName] $master
+        incr tried
+        break
       }
-      if {$count == 0} continue
-      set offset [expr {$sum / $count - [dict get $means slow] * 1e12}]
-
-      # both ways: the first stage that can be made slower, and the first that can be made faster
-      foreach table [list $slower $faster] {
-        foreach stage [lsort -integer -index 0 $stages] {
-          set inst [lindex $stage 1]
-          set master [[$inst getMaster] getName]
-          if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour] || ![dict exists $table $flavour]} continue
-          set next ${base}_ASAP7_75t_[dict get $table $flavour]
-          replace_cell [$inst getName] $next
-          set trial [clock_score $port_pins]
-          replace_cell [$inst getName] $master
-          if {[lindex $trial 0] > [lindex $score 0] + 0.2 && ($best eq "" || [lindex $trial 0] > [lindex $best 0])} {
-            set best [list {*}$trial $inst $next $region $offset]
-          }
-          break
-        }
+      if {$trial eq ""} {
+        dict set last_gain $key -1e9
+        continue
+      }
+      dict set last_gain $key [expr {[lindex $trial 0] - [lindex $score 0]}]
+      if {[lindex $trial 0] > [lindex $score 0] + 0.2 && ($best eq "" || [lindex $trial 0] > [lindex $best 0])} {
+        set best [list {*}$trial $inst $next $region]
       }
     }
     if {$best eq ""} break
-    lassign $best value setup hold port inst next region offset
+    lassign $best value setup hold port inst next region
+
+    # the region's mean offset at the slow corner, for the report
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set sum 0
+    set count 0
+    foreach iterm [dict get $members $region] {
+      set found [clock_arrival $iterm]
+      if {![llength $found]} continue
+      set sum [expr {$sum + [dict get [lindex $found 1] slow]}]
+      incr count
+    }
+    set offset [expr {$count ? $sum / $count - [dict get $means slow] * 1e12 : 0}]
+
     replace_cell [$inst getName] $next
     set score [lrange $best 0 3]
-    puts [format "eco: clock region %s, %.1f ps from the mean at SS: %s to %s, score %.2f ps (setup %.2f, hold %.2f, port %.1f)" \
-      $region $offset [$inst getName] $next $value $setup $hold $port]
+    dict set last_gain [list $region slower] 1e9
+    dict set last_gain [list $region faster] 1e9
+    puts [format "eco: clock region %s, %.1f ps from the mean at SS: %s to %s, score %.2f ps (setup %.2f, hold %.2f, port %.1f), %d moves tried" \
+      $region $offset [$inst getName] $next $value $setup $hold $port $tried]
   }
 }
 
@@ -611,11 +648,70 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   # the endpoints first, since a path end does not outlive a change to the netlist
   set endpoints [lmap path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path_end endpoint}]
+
+  # An endpoint register takes an earlier leaf within 30 um first, where that meets its hold and keeps its own setup
+  # and the hold and setup of the paths that it launches. Its clock pin's two leaf nets are routed again, while a
+  # delay cell on a partition's output net puts the whole partition in the routing window: in r32 the 16 delay cells
+  # at u_return6's first stage gave a window of 71 nets around u_link6, whose router stopped with signal 11.
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set leaves [clock_leaves]
+  foreach pin $endpoints {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set clock_pin [registers_clock $inst]
+    if {$clock_pin eq "NULL"} continue
+    set start [get_property $pin slack_min]
+    set found [clock_arrival $clock_pin]
+    if {![llength $found]} continue
+    lassign $found clock times
+    set output [sta::find_pin "[$inst getName]/QN"]
+    set launched_hold [get_property $output slack_min]
+    set launched_setup [get_property $output slack_max]
+    set need [expr {$eco_hold_margin - $start}]
+    lassign [centre $inst] x y
+    set old [$clock_pin getNet]
+    set candidates {}
+    dict for {leaf entry} $leaves {
+      lassign $entry net driver leaf_clock leaf_times
+      if {$net eq $old || $leaf_clock ne $clock} continue
+      lassign [centre $driver] dx dy
+      set distance [expr {hypot($dx - $x, $dy - $y) / $dbu}]
+      if {$distance > 30} continue
+      set earliest 1e9
+      set latest -1e9
+      dict for {corner time} $times {
+        if {![dict exists $leaf_times $corner]} continue
+        set shift [expr {$time - [dict get $leaf_times $corner]}]
+        set earliest [expr {min($earliest, $shift)}]
+        set latest [expr {max($latest, $shift)}]
+      }
+      if {$earliest < $need || $latest > $need + 40} continue
+      lappend candidates [list $latest $net $distance]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate shift net distance
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set kept [expr {[get_property $pin slack_min] >= $eco_hold_margin && [get_property $pin slack_max] >= $eco_setup_margin
+        && [get_property $output slack_min] >= min($launched_hold, $eco_hold_margin)
+        && [get_property $output slack_max] >= min($launched_setup, $eco_setup_margin)}]
+      $clock_pin disconnect
+      $clock_pin connect $old
+      if {$kept} {
+        move_clock_pin $clock_pin $net [format "hold at %s from %.2f ps, the leaf %.1f ps earlier and its driver %.1f um away" \
+          [get_full_name $pin] $start $shift $distance]
+        break
+      }
+    }
+  }
+
   set added 0
   foreach pin $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL"} continue
     set start [get_property $pin slack_min]
+    if {$start >= $eco_hold_margin} continue
     lassign [centre [$iterm getInst]] x y
     set name eco${pass}_hold_[incr added]
     add_buffer [lindex $hold_cells 0] [list $iterm] $x $y $name
@@ -653,7 +749,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set found [clock_arrival $iterm]
     if {![llength $found] || [lindex $found 0] ne "clk_core"} continue
     set off [farthest [lindex $found 1] $means]
-    if {$off <= 0.7 * $window} continue
+    if {$off <= $window - 1} continue
     lassign [centre $inst] x y
     lassign [nearest_leaf $leaves clk_core $x $y $means [expr {0.4 * $window}] 60 [[$iterm getNet] getName]] net distance
     if {$net eq ""} {
