@@ -483,3 +483,16 @@ fill, taps or macros.
      - 0 (sign-off)
      - 9,135
      - r32_rebuild.rst
+   * - r33
+     - despina_fce
+     - 551db47, ECO c6cfc4e
+     - rebuilt from the floorplan with spares for 25% growth (3.13% at the final stage); ECO
+       stage's first pass +4.70 ps and -7.11 ps with 32 changed nets, its largest window not
+       converged when stopped
+     - -49.50 (flow, final)
+     - -484
+     - -26.58 ps (flow, final)
+     - 0
+     - 1 (router, 30 iterations)
+     - 3,466
+     - r33_top_rebuild.rst

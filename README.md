@@ -16,7 +16,7 @@ east edges, the four 128x64 macros at the north, signal wiring on M2 to M5.
 
 ![despina_fce routed](runs/despina_fce_routed.png)
 
-The routed top (run r30, 830 x 417 um, ECO stage): eight partitions, the spine between the rows
+The routed top (run r33, 830 x 417 um, final stage): eight partitions, the spine between the rows
 with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
@@ -26,11 +26,12 @@ with spares sized on the routed cell area and the top's status read mend (a read
 that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOFF PASS** on it
 (setup +2.9 ps, hold +7.8 ps) and passes its layout targets (spares 3.06%) and scan flush, and so
 does its revision B0 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps
-until the gates kept the write enable's hold buffers. The rebuilt top reached its final stage at
-setup -86.4 ps with 2.96% spares, short of the 3% target, and its ECO stage reached +3.35 ps and
--4.34 ps before its window route, which had not converged when it was stopped. The top's
-sign-off figures below are therefore still those of run r31 on the database of commit 1ce8f9a,
-which has the old status logic and 2.69% spares, and the top's B0 has no sign-off run on r32.
+until the gates kept the write enable's hold buffers. In run r33 the top was built again with
+spares for 25% growth and holds 3.13% at its final stage (setup -49.5 ps, hold -26.6 ps). Its ECO
+stage reached +4.70 ps and -7.11 ps with 32 changed nets, and the window route of the largest group
+had not converged when it was stopped. The top's sign-off figures below are therefore still those
+of run r31 on the database of commit 1ce8f9a, which has the old status logic and 2.69% spares, and
+the top's B0 has no sign-off run on r32 or r33.
 There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
 the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
 register at the top was kept apart for the reason given in r26, and the status read's start waits
@@ -46,7 +47,7 @@ and IR drop are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 setup +1.5 ps, hold +7.1 ps (the first B0 stage of r32 failed hold at FF by 13.3 ps) | sign-off of r32 (8430288, B0 81f682a) | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r32's rebuild: final stage -86.4 ps, ECO first pass +3.35 ps and -4.34 ps, not routed | full sign-off of r30's ECO stage (1ce8f9a), r31; flow of r32 | open for r32 |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r33's rebuild: final stage -49.5 ps and -26.6 ps, ECO first pass +4.70 ps and -7.11 ps, not routed | full sign-off of r30's ECO stage (1ce8f9a), r31; flow of r33 (551db47, ECO c6cfc4e) | open for r33 |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a) and r28 | met |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage | r28, r30 | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops | sign-off of r28 and r31 | met in A0, B0 open |
@@ -59,12 +60,12 @@ and IR drop are estimates.
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.74% | `scripts/check_layout.tcl`, r32 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 17.13% (top, r31) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 16.04% (top, r33 final stage) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 2.96%, 22.3 um, 23.6 um (`clk_core`) and 24.2 um (`clk_cfg`) at r32's final stage | `scripts/check_layout.tcl` | met in fce_link, missed at the top |
+| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met in fce_link; met at the top's final stage, its ECO database not built |
 | channels | at most 12 um | 11.664 um | r28 | met |
 | scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r32's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
-| CI time | about 20 minutes | 1,131 s (18.9 min) from a clean clone with an empty HOME, on a quiet machine (46a43b9, r32); 1,278 s beside the partition's detailed route (8430288) | `.ci/run` | met |
+| CI time | about 20 minutes | 1,161 s (19.4 min) from a clean clone with an empty HOME, beside the top's ECO stage (c6cfc4e, r33); 1,131 s on a quiet machine (46a43b9, r32) | `.ci/run` | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -81,32 +82,28 @@ partition passes its full sign-off run (SIGNOFF PASS in r32, recorded in runs/si
 layout targets and scan flush; its ECO stage met setup with three threshold swaps that change no
 wire. The top passed its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF PASS in r31),
 with flat timing, layout targets, scan flush, four-state simulation, reset-path check and clock
-report, on the layout from before the status read mend. CI passes in 19 minutes (r32). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
+report, on the layout from before the status read mend. CI passes in 19 minutes (r33). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
 lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The top of r32 (rebuilt with the status read mend and spares sized on the routed area) reached
-  setup -86.4 ps at its final stage, on the path from `core_rst_n`'s register into
-  `u_summer3.result[15]`, whose launch clock arrives 147 ps after the capture's and which carries
-  a hold buffer from the global route's repair. Its ECO stage's first pass reached setup +3.35 ps
-  and hold -4.34 ps with clock balance and threshold swaps; the window route of its 51 changed nets
-  over the corner region held 18 violations after 18 of 30 iterations (5 at the fewest) when it
-  was stopped. Sign-off, flat timing, hand-off and B0 of the rebuilt top have not run
-  (r32_rebuild.rst).
-- The top's spares are 2.96% of its cell area at r32's final stage, under the 3% target: its area
-  grew by 21% after the spares stage, against the 18% that the stage allowed for (16% in r31),
-  because the global route's repairs added more cells. The stage now allows for 25%, which the
-  next build has to show.
+- The top of r33 (status read mend, spares for 25% growth) reached setup -49.5 ps and hold
+  -26.6 ps at its final stage, on the summers' paths between the corner region and the strip,
+  whose clocks arrive up to 179 ps apart at SS. Its ECO stage's clock balance, threshold swaps,
+  earlier leaves and three delay cells reached setup +4.70 ps and hold -7.11 ps on the extraction,
+  with 32 changed nets. Two of its three windows routed clean, and the third (24 nets over the
+  strip and two partitions) held 1 violation after its first round and stayed at 53 in iterations
+  6 to 9 of its second, when the stage was stopped. Sign-off, flat timing, scan flush, hand-off and B0 of
+  the rebuilt top have not run (r33_top_rebuild.rst).
 - The hand-off constraints of the partition name the port budgets' reference register that
   sign-off chose, in both modes and at every corner (r32). The top's have not been compared with
   its sign-off run.
 - `make signoff` now also runs the four-state simulation, scan flush, layout checks and flat
   timing on revision B0; a whole run from a clean clone has not been timed against the six-hour
-  aim. In r32 the levels were built stage by stage by hand: the partition to its views in 109
-  minutes (detailed route 70) and the top to its final stage in 185 (global route 56, detailed
-  route 104), beside sign-off runs and CI.
+  aim. In r32 the partition was built to its views in 109 minutes (detailed route 70), and in r33
+  the top from its floorplan to its final stage in 110 (global route 9, detailed route 87), while
+  its ECO stage ran for over two hours without a database.
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
@@ -117,10 +114,11 @@ Open:
   sign-off judges them; the top's repair now splits the write bus's long nets (r30), and flat
   timing passes setup across the boundary, but the views should still carry the library's limit
   on those pins, since the constraints cannot (`set_max_transition` takes no pins, STA-0100).
-- The top's ECO stage routes only small changes: in r30 one net in a window of 31 um. The windows
-  of r29 around the corner region and the strip (111 changed nets) did not converge, and the cause
-  of the missing access points that stopped a route of the whole top (DRT-1231, r24 and r28) is
-  not found.
+- The top's ECO stage routes only small changes: in r30 one net in a window of 31 um. A window
+  that holds a partition pin holds the whole partition, and such windows did not converge in r29
+  (111 nets), r32 (51) and r33 (24); on r32's final database one of 71 nets stopped the router
+  with signal 11 while it read the design. The cause of the missing access points that stopped a
+  route of the whole top (DRT-1231, r24 and r28) is not found.
 - Mutants that survive the benches: at the top, 15 (equivalent, proved with Yosys's equivalence
   commands), 18 (equivalent while both clocks run at their stated frequencies, compared in 20,000
   random reset pulses) and 29 (changes only fading samples 64 to 127 of a frame, which the top
@@ -157,11 +155,11 @@ Open:
 - Revision B0: the partition's B0 stage on r32's A0 failed sign-off hold at FF by 13.3 ps
   (`u_lane0.write_enable` to the delay-line macros' `we_in`) while a gate read the flop's own
   output ahead of its two hold buffers; each gate now reads the net that its loads read, and the
-  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's A0. On r31's A0 it
+  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's or r33's A0. On r31's A0 it
   routed clean and its sign-off failed only equiv and rtl on the four hold flip-flops, which now
   keep the register's polarity and name; the word gates now stand beside their word flops for
   r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to pass. Both levels' B0 GDS
-  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32. Release
+  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32 or r33. Release
   1.0 waits for a clean `make signoff` that passes.
 
 ## Building and testing
