@@ -148,3 +148,9 @@ Other checks
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 steps in 1,161 s on commit c6cfc4e,
 beside the top's ECO stage.
+
+The scan flush of the final stage's netlist, with the r32 partition's netlists, passes on all 17
+chains (16 of 4,007 or 4,008 flops on ``clk_core`` and one of 466 on ``clk_cfg``), in 864 s. Its
+first run stopped when Verilator's compiler read a generated header of the partition as unterminated
+(``Vfce_link___024root.h:5: error: unterminated #ifndef``, ``SCAN FLUSH FAIL``); the header was
+whole when read afterwards, and the second run in a new build folder passed.

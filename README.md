@@ -64,7 +64,7 @@ and IR drop are estimates.
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
 | spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met in fce_link; met at the top's final stage, its ECO database not built |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r32's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r33's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
 | CI time | about 20 minutes | 1,161 s (19.4 min) from a clean clone with an empty HOME, beside the top's ECO stage (c6cfc4e, r33); 1,131 s on a quiet machine (46a43b9, r32) | `.ci/run` | met |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
@@ -94,8 +94,8 @@ Open:
   earlier leaves and three delay cells reached setup +4.70 ps and hold -7.11 ps on the extraction,
   with 32 changed nets. Two of its three windows routed clean, and the third (24 nets over the
   strip and two partitions) held 1 violation after its first round and stayed at 53 in iterations
-  6 to 9 of its second, when the stage was stopped. Sign-off, flat timing, scan flush, hand-off and B0 of
-  the rebuilt top have not run (r33_top_rebuild.rst).
+  6 to 9 of its second, when the stage was stopped. Sign-off, flat timing, hand-off and B0 of the rebuilt
+  top have not run, and its scan flush ran on the final stage's netlist (r33_top_rebuild.rst).
 - The hand-off constraints of the partition name the port budgets' reference register that
   sign-off chose, in both modes and at every corner (r32). The top's have not been compared with
   its sign-off run.
