@@ -115,7 +115,8 @@ the corner-to-corner rule of M2 and M3 (20 nm), so a first run left 7 corners of
 close to held nets. Each round of the stage therefore checks the spliced wiring again in the edited
 database, where every net is a routed net, and a held net that a violation pairs with a changed
 net stays a routed net in the next round. The router then spaces from it by every rule and moves it
-only where no other way is left. In r32 the stage took four rounds and 98 minutes on 8 threads,
+only where no other way is left. Such a net that crosses the window's edge cannot be a routed net
+there, so it stays special wiring with its M2 and M3 shapes grown by 20 nm, the corner spacing. In r32 the stage took four rounds and 98 minutes on 8 threads,
 most of it in the router's iterations on one violation in a window of 134.6 x 155 um. The check
 named 11 held nets after the first round, 4 after the second and 2 after the third, and found
 none after the fourth. Of the 17 held nets that stayed routed nets, the router moved 6. Setup was

@@ -229,7 +229,7 @@ proc write_groups {names} {
 # One round: the routing steps of all groups, at most three side by side, then the check of their wiring together.
 # Returns the violations that the routers left, as their reports give them, and the held nets that the check found
 # too close to a changed net.
-proc route_round {script near threads} {
+proc route_round {script near threads {hold_near 0}} {
   global scratch
   set parts [lsort -dictionary [glob -nocomplain $scratch.part*.nets]]
   if {![llength $parts]} {
@@ -249,7 +249,7 @@ proc route_round {script near threads} {
       after 5000
       set running [lmap pid $running {expr {[catch {exec kill -0 $pid}] ? [continue] : $pid}}]
     }
-    lappend running [exec env ECO_ROUTE_STEP=route ECO_SCRATCH=$scratch ECO_ROUTE_PART=$part ECO_NEAR=$near \
+    lappend running [exec env ECO_ROUTE_STEP=route ECO_SCRATCH=$scratch ECO_ROUTE_PART=$part ECO_NEAR=$near ECO_HOLD_NEAR=$hold_near \
       openroad -exit -no_splash -no_init -threads $each $script > $part.log 2>@1 &]
   }
   while {[llength $running]} {
@@ -271,7 +271,7 @@ proc route_round {script near threads} {
       puts "eco: the routing step of $part left [join $lost {, }] unconnected (DRT-0206), and runs again with them held"
       set step_near [lmap name $step_near {expr {$name in $lost ? [continue] : $name}}]
       file rename -force $part.log $part.log.$retry
-      catch {exec env ECO_ROUTE_STEP=route ECO_SCRATCH=$scratch ECO_ROUTE_PART=$part ECO_NEAR=$step_near \
+      catch {exec env ECO_ROUTE_STEP=route ECO_SCRATCH=$scratch ECO_ROUTE_PART=$part ECO_NEAR=$step_near ECO_HOLD_NEAR=$hold_near \
         openroad -exit -no_splash -no_init -threads $threads $script > $part.log 2>@1}
     }
   }
@@ -461,9 +461,14 @@ if {$eco_route_step eq "route"} {
   set shape [odb::dbWirePathShape]
   set held 0
   set kept {}
+  set grow [expr {round(0.020 * $dbu)}]
+
+  # With ECO_HOLD_NEAR set, every near net stays held and grown, so the router never moves a held net. In r34 the top's
+  # third round moved a near net that it had kept as a routed net (net4016) into eight new violations with held nets.
+  set hold_near [expr {[info exists ::env(ECO_HOLD_NEAR)] && $::env(ECO_HOLD_NEAR)}]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    if {[$net getName] in $near && [$net getWire] ne "NULL"} {
+    if {!$hold_near && [$net getName] in $near && [$net getWire] ne "NULL"} {
       set shapes [wire_shapes $net]
       set within 1
       foreach piece $shapes {
@@ -477,6 +482,10 @@ if {$eco_route_step eq "route"} {
         continue
       }
     }
+    # A near net that crosses the window's edge stays held, and its wires on M2 and M3 grow by the corner-to-corner
+    # spacing, which the router does not keep from a special shape. In r34 such a net (stream1_data[7]) kept the
+    # same corner beside clkport_tx1_leaf through three rounds.
+    set margin [expr {[$net getName] in $near ? $grow : 0}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set special [odb::dbSWire_create $net ROUTED]
@@ -491,6 +500,9 @@ if {$eco_route_step eq "route"} {
               set via [$piece getVia]
             }
             hold_shape $special $via {*}[$piece getViaXY] "" [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]
+          } elseif {[[$piece getTechLayer] getName] in {M2 M3}} {
+            hold_shape $special "" 0 0 [$piece getTechLayer] [expr {[$piece xMin] - $margin}] \
+              [expr {[$piece yMin] - $margin}] [expr {[$piece xMax] + $margin}] [expr {[$piece yMax] + $margin}]
           } else {
             hold_shape $special "" 0 0 [$piece getTechLayer] [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]
           }
@@ -577,7 +589,7 @@ if {$eco_route_step eq "check"} {
   set kept ""
   foreach {all type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} \
     $report] {
-    set names [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
     if {![llength [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]]} continue
     puts "eco: check: $type, $names, $box"
     append kept $all \n

@@ -18,6 +18,11 @@ report_worst_slack -min
 # below only cover the wires that the stage routes again.
 set eco_setup_margin 3
 set eco_hold_margin 4
+
+# An endpoint is repaired for hold below 1 ps and then to the margin. An endpoint whose nets keep their wires keeps
+# its slack to 0.1 ps, and in r33 the endpoints at +1.1 to +3.7 ps moved five clock pins, whose leaves made the
+# largest routing window.
+set eco_hold_trigger 1
 set eco_slew_limit 318
 set eco_slew_target 300
 set eco_split_buffer BUFx4_ASAP7_75t_L
@@ -46,6 +51,11 @@ proc flavour_swap {old new} {
 }
 
 source flow/despina_fce/registers.tcl
+
+# The scan inputs reach their first registers through up to six repeaters (scan_in[15] to u_return7.stage_data[1]
+# in r34, 50.7 ps off the mean in sign-off), past the four stages that the tree stage follows. This stage follows
+# twelve, and the tree stage's file stays as its build read it.
+proc port_registers_of [info args port_registers_of] [string map {{$depth > 4} {$depth > 12}} [info body port_registers_of]]
 
 # A buffer on some loads of a net, made in the database. The resizer's insert_buffer legalized every cell of the
 # top at once, which took the wires of 215 nets that the stage had not changed.
@@ -525,6 +535,34 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold [expr {8 + $eco_partition_hold_margin}] [lmap name [dict keys $fed] {sta::find_pin "$name/CLK"}]
 puts "eco: [dict size $fed] registers fed by the partitions take $eco_partition_hold_margin ps more hold margin"
 
+# The margin is set on a register's clock pin and so reaches its scan input too, whose path starts at a top register
+# (u_return6.stage_data[1] at +0.44 ps in r33, +12.44 ps without the margin). The repairs count it only on paths
+# that start in a partition.
+proc hold_start {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    return NULL
+  }
+  if {[catch {sta::sta_to_db_pin [get_property $path_end startpoint]} start] || $start eq "" || $start eq "NULL"} {
+    return NULL
+  }
+  return $start
+}
+
+proc hold_slack {pin} {
+  global fed eco_partition_hold_margin
+  set slack [get_property $pin slack_min]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL" || ![dict exists $fed [[$iterm getInst] getName]]} {
+    return $slack
+  }
+  set start [hold_start $pin]
+  if {$start ne "NULL" && [[[$start getInst] getMaster] isBlock]} {
+    return $slack
+  }
+  return [expr {$slack + $eco_partition_hold_margin}]
+}
+
 # Flavour swaps come first, outside the global router's incremental mode, where every net keeps its wires. Where they
 # are enough, the stage writes its database with the routed wiring unchanged.
 clock_flavours
@@ -605,6 +643,32 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set master [[$driver getMaster] getName]
     set best $master
     set best_slew $start
+
+    # A faster flavour of the same cell keeps the footprint and every wire, so it needs only to meet the limit. In
+    # r34's first run the BUFx3 that replaced net3107's BUFx2 routed both its nets again, and the router left them
+    # against 17 end-of-line and corner spacings to held nets that its check found.
+    set faster {}
+    if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+      set faster [lrange [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL] [expr {$flavour eq "R" ? 0 : 1}] end]
+    }
+    foreach candidate $faster {
+      if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
+      replace_cell [$driver getName] $candidate
+      set slew [net_slew $net]
+      if {$slew < $best_slew} {
+        set best $candidate
+        set best_slew $slew
+      }
+      if {$slew <= $eco_slew_limit} break
+    }
+    if {$best_slew <= $eco_slew_limit} {
+      replace_cell [$driver getName] $best
+      puts [format "eco: slew: %s from %s, %.0f ps, to %s, %.0f ps" [$net getName] $master $start $best $best_slew]
+      continue
+    }
+    replace_cell [$driver getName] $master
+    set best $master
+    set best_slew $start
     foreach candidate [larger_masters [$driver getMaster]] {
       replace_cell [$driver getName] $candidate
       set slew [net_slew $net]
@@ -647,7 +711,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   # changed, and left nine transmit inputs at -9.4 ps (RSZ-0064).
   # the endpoints first, since a path end does not outlive a change to the netlist
   set endpoints [lmap path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path_end endpoint}]
+    -endpoint_path_count 1 -slack_max $eco_hold_trigger] {get_property $path_end endpoint}]
+  set endpoints [lmap pin $endpoints {expr {[hold_slack $pin] < $eco_hold_trigger ? $pin : [continue]}}]
 
   # An endpoint register takes an earlier leaf within 30 um first, where that meets its hold and keeps its own setup
   # and the hold and setup of the paths that it launches. Its clock pin's two leaf nets are routed again, while a
@@ -661,7 +726,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set inst [$iterm getInst]
     set clock_pin [registers_clock $inst]
     if {$clock_pin eq "NULL"} continue
-    set start [get_property $pin slack_min]
+    set start [hold_slack $pin]
+    if {$start >= $eco_hold_trigger} continue
     set found [clock_arrival $clock_pin]
     if {![llength $found]} continue
     lassign $found clock times
@@ -693,7 +759,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       lassign $candidate shift net distance
       $clock_pin disconnect
       $clock_pin connect $net
-      set kept [expr {[get_property $pin slack_min] >= $eco_hold_margin && [get_property $pin slack_max] >= $eco_setup_margin
+      set kept [expr {[hold_slack $pin] >= $eco_hold_margin && [get_property $pin slack_max] >= $eco_setup_margin
         && [get_property $output slack_min] >= min($launched_hold, $eco_hold_margin)
         && [get_property $output slack_max] >= min($launched_setup, $eco_setup_margin)}]
       $clock_pin disconnect
@@ -710,8 +776,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   foreach pin $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL"} continue
-    set start [get_property $pin slack_min]
-    if {$start >= $eco_hold_margin} continue
+    set start [hold_slack $pin]
+    if {$start >= $eco_hold_trigger} continue
     lassign [centre [$iterm getInst]] x y
     set name eco${pass}_hold_[incr added]
     add_buffer [lindex $hold_cells 0] [list $iterm] $x $y $name
@@ -723,10 +789,10 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         break
       }
       set chosen $cell
-      if {[get_property $pin slack_min] >= $eco_hold_margin} break
+      if {[hold_slack $pin] >= $eco_hold_margin} break
     }
     puts [format "eco: hold: %s from %.2f ps to %.2f ps with %s" [get_full_name $pin] $start \
-      [get_property $pin slack_min] $chosen]
+      [hold_slack $pin] $chosen]
   }
 
   # port registers off the mean
@@ -791,6 +857,21 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set now [cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] ne $now && [flavour_swap [dict get $before $name] $now]} {
       incr swapped
+      continue
+    }
+    # A cell that kept its master and place routes again only the nets of its pins that changed. In r33 the scan
+    # input's delay cell at u_return6.stage_data[1] routed its data net from u_link6 again, with the whole partition
+    # in the window.
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $now 0 2]} {
+      foreach old_net [lindex [dict get $before $name] 3] new_net [lindex $now 3] {
+        if {$old_net eq $new_net} continue
+        foreach net_name [list $old_net $new_net] {
+          set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets_changed $net_name $net
+          }
+        }
+      }
       continue
     }
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
@@ -887,7 +968,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   write_groups $names
   set near {}
   for {set round 1} {$round <= 3} {incr round} {
-    lassign [route_round flow/eco_route.tcl $near $threads] report found
+    lassign [route_round flow/eco_route.tcl $near $threads 1] report found
     set violations [route_violations $report]
     foreach name [dict keys [named_nets $report]] {
       if {$name ni $names && $name ni $found} {
