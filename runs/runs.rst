@@ -496,3 +496,16 @@ fill, taps or macros.
      - 1 (router, 30 iterations)
      - 3,466
      - r33_top_rebuild.rst
+   * - r34
+     - despina_fce
+     - ECO ffaed0a, on r33's final stage
+     - ECO stage four times: 9 to 11 changed nets in windows without a partition; the database
+       of the second run held 3 corner spacings, and its sign-off run failed routing and port
+       skew (one scan register 50.7 ps off the mean); no run left its windows free of spacings
+     - +4.60 (flow, ECO)
+     - 0
+     - +0.45 ps (flow, ECO)
+     - 0
+     - 3 (sign-off routing check)
+     - 3,466 (r33, final stage)
+     - r34_top_eco.rst
