@@ -28,10 +28,11 @@ that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOF
 does its revision B0 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps
 until the gates kept the write enable's hold buffers. In run r33 the top was built again with
 spares for 25% growth and holds 3.13% at its final stage (setup -49.5 ps, hold -26.6 ps). In r34
-its ECO stage changed 9 to 11 nets, in windows without a partition, and reached setup +3.96 to
-+4.60 ps and hold +0.45 ps, but every routed ECO database still held spacing violations beside
-the changed nets. A sign-off run on one of them failed routing on 3 corner spacings and port skew
-on one scan register (50.7 ps against 40.7 ps) and passed every other check that it reached. The
+its ECO stage changed 9 to 11 nets, in windows without a partition, and one of its runs reached
+setup +4.60 ps and hold +0.45 ps on its extraction, but every routed ECO database still held
+spacing violations beside the changed nets. A sign-off run on that one failed routing on 3 corner
+spacings and port skew on one scan register (50.7 ps against 40.7 ps), passed every other check
+that it reached, and was stopped before its DRC and levels checks ended. The
 top's sign-off figures below are therefore still those of run r31 on the database of commit
 1ce8f9a, which has the old status logic and 2.69% spares, and the top's B0 has no sign-off run
 on r32 to r34.
