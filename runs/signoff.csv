@@ -13,7 +13,7 @@ despina_fce,max_delays_ns,10.8138
 despina_fce,period_ns,0.8138
 despina_fce,power_mw,593.368
 despina_fce,setup_slack_ns,0.004234
-despina_fce,synth_cells,20253
+despina_fce,synth_cells,19735
 despina_fce,timed_endpoints,13791
 despina_fce,wire_length_um,332282
 despina_fce_b0,bench_cycles,40106

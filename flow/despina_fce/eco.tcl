@@ -568,9 +568,10 @@ proc hold_slack {pin} {
 clock_flavours
 setup_flavours
 hold_flavours
-set needed [wire_repairs]
-if {![llength $needed]} {
-  puts "eco: flavour swaps alone met every target, no wire changed"
+
+# database and DEF first, since extraction drops the router's patches
+proc write_outputs {} {
+  global level_dir platform stage_corners
   write_verilog $level_dir/eco.v
   write_def $level_dir/eco.def
   save_stage
@@ -584,9 +585,35 @@ if {![llength $needed]} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# the stage's files as last kept, and what they hold
+set outputs {eco.v eco.def eco.odb eco.spef eco_antenna.rpt}
+proc keep_outputs {description} {
+  global level_dir outputs kept
+  foreach name $outputs {
+    file copy -force $level_dir/$name $level_dir/kept_$name
+  }
+  set kept [format "%s (setup %.2f ps, hold %.2f ps)" $description [worst_setup] [worst_hold]]
+}
+
+set needed [wire_repairs]
+
+# a filler matches the implant of the cells beside it, which the swaps may have changed
+remove_fillers
+filler_placement $fillers
+global_connect
+write_outputs
+if {![llength $needed]} {
+  puts "eco: flavour swaps alone met every target, no wire changed"
   exit
 }
 puts "eco: after the flavour swaps: [join $needed {, }]"
+
+# The flavour swaps keep every wire, so their database is as clean as the final stage's. A pass of new cells and
+# wires is kept only where the check of its windows finds no violation. The next pass would route the nets that
+# the violations name again beside held nets, and in r34 that left 772.
+keep_outputs "the flavour swaps"
 
 # The resizer's moves report to the global router, which crashed in SizeUpMove (signal 11 in addDirtyNet) unless
 # its incremental mode had been started. The mode is never ended, since ending it routes every net around a changed
@@ -991,24 +1018,20 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   filler_placement $fillers
   global_connect
   check_placement
-
-  # database and DEF first, since extraction drops the router's patches
-  write_verilog $level_dir/eco.v
-  write_def $level_dir/eco.def
-  save_stage
+  write_outputs
   set source_def $level_dir/eco.def
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $level_dir/eco.spef
-  foreach corner $stage_corners {
-    read_spef -corner [dict get {SS slow TT typical FF fast} $corner] $level_dir/eco.spef
-  }
-  check_antennas -report_file $level_dir/eco_antenna.rpt
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-  set clean [expr {[worst_setup] >= 0 && [worst_hold] >= 0 && ![route_violations $violation_report]}]
+  set violations [route_violations $violation_report]
+  if {$violations} {
+    foreach name $outputs {
+      file copy -force $level_dir/kept_$name $level_dir/$name
+    }
+    puts "eco: pass $pass left $violations route violations, so the stage writes the database of $kept"
+    break
+  }
+  keep_outputs "pass $pass"
+
+  set clean [expr {[worst_setup] >= 0 && [worst_hold] >= 0}]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [net_slew $net] > 320} {
       set clean 0
