@@ -509,3 +509,16 @@ fill, taps or macros.
      - 3 (sign-off routing check)
      - 3,466 (r33, final stage)
      - r34_top_eco.rst
+   * - r35
+     - both
+     - 5b4c44f
+     - both levels from an empty build folder, equal to r32 (partition, SIGNOFF PASS again) and
+       r33 (top); the top's ECO stage keeps only a pass whose windows route clean, and writes its
+       threshold swaps' database, whose sign-off run failed one spacing, hold and slew
+     - +4.70 (sign-off, top ECO)
+     - 0
+     - -11.34 ps (sign-off, FF)
+     - 0
+     - 1 (sign-off routing check)
+     - 3,466
+     - r35_clean_build.rst

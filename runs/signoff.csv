@@ -3,19 +3,19 @@ despina_fce,bench_cycles,40106
 despina_fce,bench_latency_cycles,24
 despina_fce,bench_sample_interval_cycles,5
 despina_fce,bench_shaper_cycles,2172
-despina_fce,cell_area_um2,3522
+despina_fce,cell_area_um2,3466.45
 despina_fce,core_area_um2,341837
 despina_fce,die_area_um2,346137
 despina_fce,excepted_endpoints,629
 despina_fce,exceptions,15
-despina_fce,hold_slack_ns,0.011084
+despina_fce,hold_slack_ns,-0.011339
 despina_fce,max_delays_ns,10.8138
 despina_fce,period_ns,0.8138
 despina_fce,power_mw,593.368
-despina_fce,setup_slack_ns,0.004234
+despina_fce,setup_slack_ns,0.004697
 despina_fce,synth_cells,19735
 despina_fce,timed_endpoints,13791
-despina_fce,wire_length_um,332282
+despina_fce,wire_length_um,327008
 despina_fce_b0,bench_cycles,40106
 despina_fce_b0,bench_latency_cycles,24
 despina_fce_b0,bench_sample_interval_cycles,5

@@ -21,21 +21,20 @@ with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. In run r32 both levels were rebuilt from an empty build folder
-with spares sized on the routed cell area and the top's status read mend (a read queued behind one
-that a core reset meets now gets a fresh snapshot). The partition gives **SIGNOFF PASS** on it
-(setup +2.9 ps, hold +7.8 ps) and passes its layout targets (spares 3.06%) and scan flush, and so
-does its revision B0 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps
-until the gates kept the write enable's hold buffers. In run r33 the top was built again with
-spares for 25% growth and holds 3.13% at its final stage (setup -49.5 ps, hold -26.6 ps). In r34
-its ECO stage changed 9 to 11 nets, in windows without a partition, and one of its runs reached
-setup +4.60 ps and hold +0.45 ps on its extraction, but every routed ECO database still held
-spacing violations beside the changed nets. A sign-off run on that one failed routing on 3 corner
-spacings and port skew on one scan register (50.7 ps against 40.7 ps), passed every other check
-that it reached, and was stopped before its DRC and levels checks ended. The
-top's sign-off figures below are therefore still those of run r31 on the database of commit
-1ce8f9a, which has the old status logic and 2.69% spares, and the top's B0 has no sign-off run
-on r32 to r34.
+The design is **not signed off**. In run r35 both levels were built from an empty build folder.
+The partition gives **SIGNOFF PASS** again with r32's figures (setup +2.9 ps, hold +7.8 ps), as
+did its revision B0 in r32 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps until the gates kept the write
+enable's hold buffers. The top's stages equal r33's up to its final stage (setup -49.5 ps, hold
+-26.6 ps, one router spacing at `rx3_data[16]`, spares 3.13%). Its ECO stage keeps a pass of new
+cells and wires only when the check of the pass's routing windows finds no violation, and none
+routed clean in r29 to r34. Otherwise it writes the database of its threshold swaps, which has the
+final stage's wires. A sign-off run of that database's routing, slack, clocks, electrical,
+placement and structure checks (r35) failed one M3 spacing (`rx3_data[16]` against VDD), hold by 11.3 ps at FF
+and 3.4 ps at TT on one scan input, and slew by 17.5 ps on one pin, and passed port skew (32.2 ps
+at worst against 40.7 ps); its DRC, LVS, power, IR, function and equivalence checks have not run on
+it. The top's figures for those checks below are therefore still those of run r31 on the database
+of commit 1ce8f9a, which has the old status logic and 2.69% spares, and the top's B0 has no
+sign-off run on r32 to r35.
 There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
 the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
 register at the top was kept apart for the reason given in r26, and the status read's start waits
@@ -51,13 +50,13 @@ and IR drop are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 setup +1.5 ps, hold +7.1 ps (the first B0 stage of r32 failed hold at FF by 13.3 ps) | sign-off of r32 (8430288, B0 81f682a) | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; r33's rebuild: final stage -49.5 ps and -26.6 ps; its ECO stage +4.60 ps and +0.45 ps on a routed database with 3 corner spacings, whose sign-off run failed routing and port skew | full sign-off of r30's ECO stage (1ce8f9a), r31; flow of r33 (551db47), ECO of r34 (ffaed0a), sign-off run on r34's second ECO run, not recorded | open for r33 |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; the rebuilt top's ECO database (threshold swaps): setup +4.7 ps, hold -11.3 ps at FF and -3.4 ps at TT on `u_summer2.result[14]`'s scan input | full sign-off of r30's ECO stage (1ce8f9a), r31; sign-off of r35's ECO database (5b4c44f), routing, slack, clocks, electrical, placement and structure, recorded | open for r35 |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a) and r28 | met |
-| router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage (r30); r33's top: 3 corner spacings on its ECO database of r34 | r28, r30, r34 | met in r30's top, open for r33 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops | sign-off of r28 and r31 | met in A0, B0 open |
-| slew | Liberty limits | none over at either level (top 309.1 ps against 320 ps) | sign-off of r28 and r31 | met |
-| clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 52.5 ps) | sign-off of r28 and r31 | met |
-| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 20.5 ps (SS), 19.7 ps (TT), 19.5 ps (FF) (r31); r33's top on r34's second ECO run: 50.7 ps at `u_return7.stage_data[1]` (SS), the first register of scan chain 15 | sign-off of r28 and r31; sign-off run on r34's second ECO run | met in r31, open for r33 |
+| router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage (r30); the rebuilt top's ECO database keeps that one, which sign-off's routing check reads as 1 M3 spacing | r28, r30, r35 | met in r30's top, open for r35 |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops; the partition clean again in r35; not run on the rebuilt top | sign-off of r28, r31 and r35 (partition) | met in r31's A0, open for r35's top and B0 |
+| slew | Liberty limits | none over at either level (top 309.1 ps against 320 ps) in r31; the rebuilt top's ECO database: 337.5 ps at `_23846_/B` (a load of net3107) against 320 ps | sign-off of r28, r31 and r35 | met in r31, open for r35 |
+| clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 52.5 ps; the rebuilt top's ECO database 54.1 ps) | sign-off of r28, r31 and r35 | met |
+| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 20.5 ps (SS), 19.7 ps (TT), 19.5 ps (FF) (r31); the rebuilt top's ECO database 32.2 ps (SS), 27.7 ps (TT), 30.6 ps (FF) | sign-off of r28, r31 and r35 | met |
 | IR drop, fce_link | 1.0% inside a partition | passes at 72.8 mW | sign-off of r32 | met |
 | IR drop, despina_fce | 2.0% at the top | 1.21% at 593 mW, the partitions' power included | sign-off of r31 | met |
 | insertion and skew | reported | fce_link 271.9 to 338.5 ps (mean 298.0 ps), skew 66.5 ps at SS (r32); top registers 842.9 to 1,117.8 ps (mean 883.7 ps), partition flops 880.5 to 913.8 ps at SS (r31) | `scripts/clock_report.tcl` | reported |
@@ -69,7 +68,7 @@ and IR drop are estimates.
 | spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met in fce_link; met at the top's final stage, its ECO database not built |
 | channels | at most 12 um | 11.664 um | r28 | met |
 | scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r33's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
-| CI time | about 20 minutes | 1,266 s (21.1 min) from a clean clone with an empty HOME, beside the top's ECO stage (ffaed0a, r34); 1,131 s on a quiet machine (46a43b9, r32) | `.ci/run` | met |
+| CI time | about 20 minutes | 1,131 s on a quiet machine (46a43b9, r32); 1,266 s beside the top's ECO stage (ffaed0a, r34); 2,838 s beside the top's detailed route and the partition's B0 stage, 17 steps passed (5b4c44f, r35) | `.ci/run` from a clean clone with an empty HOME | met on a quiet machine |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
 | static IR of the top's grid, layer by layer | derived in the specification | 7.6 mV worst (1.3 M5, 1.9 V5, 3.6 M6, 0.7 V6) | r16 | estimate |
@@ -86,30 +85,33 @@ partition passes its full sign-off run (SIGNOFF PASS in r32, recorded in runs/si
 layout targets and scan flush; its ECO stage met setup with three threshold swaps that change no
 wire. The top passed its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF PASS in r31),
 with flat timing, layout targets, scan flush, four-state simulation, reset-path check and clock
-report, on the layout from before the status read mend. CI passes in 21 minutes beside an ECO run (r34). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
+report, on the layout from before the status read mend. CI passes, in 19 minutes on a quiet machine (r32) and in 47 beside the top's detailed route (r35). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
 lock, design and bench (eco/, `make b0-function`).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The top of r33 (status read mend, spares for 25% growth) reached setup -49.5 ps and hold
+- The rebuilt top (status read mend, spares for 25% growth) reaches setup -49.5 ps and hold
   -26.6 ps at its final stage, on the summers' paths between the corner region and the strip,
-  whose clocks arrive up to 179 ps apart at SS. In r34 its ECO stage's clock balance, threshold
-  swaps, one earlier leaf and two delay cells reached setup +3.96 ps and hold -11.34 ps before its
-  delay cells, with 11 changed nets in three windows, none holding a partition. The router leaves
-  no violation in its windows, but the check of the spliced wiring finds corner spacings and
-  end-of-line keep-outs to held nets (15, then 6 after the second round), which the router does not
-  keep from special wiring. No routed ECO database of r33 passes the routing check, so sign-off,
-  flat timing, hand-off and B0 of the rebuilt top have not run on one (r34_top_eco.rst).
+  whose clocks arrive up to 179 ps apart at SS. Its ECO stage's clock balance and threshold swaps
+  reach setup +3.96 ps and hold -11.34 ps on the flow's extraction. The rest needs new cells and
+  wires (a delay cell at `u_summer2.result[14]`'s scan input, the pin move of `rx3_data[16]`, clock
+  pin moves), and the pass that makes them routes 11 nets in three windows, none holding a
+  partition. The router leaves no violation in its windows, but the check of the spliced wiring
+  finds corner spacings and end-of-line keep-outs to held nets, which the router does not keep
+  from special wiring (r34_top_eco.rst). The stage therefore keeps the database of its threshold
+  swaps, and the three sign-off items in signoff/pending stay open (r35_clean_build.rst). The
+  faster flavour of net3107's driver (315 ps) changes no wire but is made inside the pass, so it
+  is dropped with it.
 - The hand-off constraints of the partition name the port budgets' reference register that
   sign-off chose, in both modes and at every corner (r32). The top's have not been compared with
   its sign-off run.
-- `make signoff` now also runs the four-state simulation, scan flush, layout checks and flat
-  timing on revision B0; a whole run from a clean clone has not been timed against the six-hour
-  aim. In r32 the partition was built to its views in 109 minutes (detailed route 70), and in r33
-  the top from its floorplan to its final stage in 110 (global route 9, detailed route 87), while
-  its ECO stage ran for over two hours without a database (in r34 about 20 minutes to its routing
-  and 30 to 60 minutes of window routing a run).
+- `make signoff` also runs the four-state simulation, scan flush, layout checks and flat timing on
+  revision B0; a whole run from a clean clone has not been timed against the six-hour aim. In r35
+  the partition was built to its views in 116 minutes (detailed route 76), and the top from its
+  floorplan to its final stage in 147 (global route 12, detailed route 110), beside the
+  partition's sign-off, its B0 stage and CI; the top's ECO stage took about 20 minutes to its
+  threshold swaps' database, and its first pass was still routing 30 minutes later.
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
@@ -162,11 +164,11 @@ Open:
 - Revision B0: the partition's B0 stage on r32's A0 failed sign-off hold at FF by 13.3 ps
   (`u_lane0.write_enable` to the delay-line macros' `we_in`) while a gate read the flop's own
   output ahead of its two hold buffers; each gate now reads the net that its loads read, and the
-  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's or r33's A0. On r31's A0 it
+  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's to r35's A0. On r31's A0 it
   routed clean and its sign-off failed only equiv and rtl on the four hold flip-flops, which now
   keep the register's polarity and name; the word gates now stand beside their word flops for
   r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to pass. Both levels' B0 GDS
-  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32 or r33. Release
+  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32 to r35. Release
   1.0 waits for a clean `make signoff` that passes.
 
 ## Building and testing
