@@ -120,7 +120,18 @@ pass makes it, so it is dropped with the pass. The three items stand in signoff/
      - not given
      - 337.5 ps at one pin
 
+The top's B0 stage, run by hand on the threshold swaps' database with the partition's B0 views,
+stopped in its first step:
+
+.. code-block:: text
+
+   Error: eco_b0.tcl, 437 eco: the answer strobe is driven by NOR2x1_ASAP7_75t_SL, not an inverter
+
+Its gate list, written on r31's A0, takes the strobe's inverse from the input of the INVx1 that
+drove it. In the netlist of the status read mend the strobe comes from a NOR2x1, so the list has
+to be written again for this A0, and until then ``make signoff`` builds no B0 top.
+
 Not run in r35: the end of the top's ECO stage, and the top's DRC, LVS, power, IR, equivalence, gate-level, bench and levels checks
-on its ECO database, its flat timing, scan flush, layout checks and hand-off, the top's B0 stage
-and sign-off, and the layer XOR. CI (``.ci/run``, clean clone, empty HOME) passed 17 steps in
+on its ECO database, its flat timing, scan flush, layout checks and hand-off, the top's B0
+sign-off, and the layer XOR. CI (``.ci/run``, clean clone, empty HOME) passed 17 steps in
 2,838 s on commit 5b4c44f, beside the top's detailed route and the partition's B0 stage.

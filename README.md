@@ -164,7 +164,11 @@ Open:
 - Revision B0: the partition's B0 stage on r32's A0 failed sign-off hold at FF by 13.3 ps
   (`u_lane0.write_enable` to the delay-line macros' `we_in`) while a gate read the flop's own
   output ahead of its two hold buffers; each gate now reads the net that its loads read, and the
-  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 stage has not run on r32's to r35's A0. On r31's A0 it
+  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). On r35's A0 the top's B0
+  stage stops at once, since its gate list takes the answer strobe's inverse from the input of an
+  INVx1 that drives the strobe, and the status read mend's netlist drives it with a NOR2x1. The
+  gate list has to be written again for the current A0, so the B0 top's sign-off and its checks
+  do not run in `make signoff`. On r31's A0 it
   routed clean and its sign-off failed only equiv and rtl on the four hold flip-flops, which now
   keep the register's polarity and name; the word gates now stand beside their word flops for
   r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to pass. Both levels' B0 GDS
