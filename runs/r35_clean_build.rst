@@ -76,9 +76,16 @@ The clock balance and threshold swaps gave what r34's fourth run gave:
    eco: after the flavour swaps: 1 route violations, setup 3.96 ps, hold -11.34 ps, 1 nets over 318 ps of slew, 9 clock pins over 63 ps
 
 Its first pass made the same changes as r34's fourth run: the pin move of ``rx3_data[16]``,
-net3107's driver to SLVT, one earlier leaf and two delay cells, and the clock-slew moves. The pass
-was still routing its windows when this record was written, so whether the stage keeps it is not
-yet read.
+net3107's driver to SLVT, one earlier leaf and two delay cells, and the clock-slew moves. Its three
+windows are r34's (121.0 x 98.0, 121.7 x 38.4 and 30.7 x 30.5 um), but the router itself did worse
+than in r34, where it had left none. In the second window it left 4 violations after 40 minutes,
+among them M2 shorts of ``clknet_leaf_19_clk_core_column_415`` and ``clknet_leaf_5_clk_core_column_415``
+with held nets, and in the largest it stayed at 8 to 9 through its 30 iterations of about 4 minutes
+each. The check of the spliced wiring after that first round found 632 violations (15 in r34). The stage's fillers, placed again before the pass, change the order of the database's
+instances, which may be why the same windows route otherwise. The first round took 123 minutes,
+and the stage was stopped in its second, so it wrote no database of its own in r35; every figure below is
+that of the threshold swaps' database, which it writes before the pass and keeps unless the pass
+routes clean.
 
 A sign-off run of the threshold swaps' database (``-D stage=kept_eco --only
 routing,slack,clocks,electrical,placement,antenna,structure --record``) failed three checks:
@@ -101,6 +108,40 @@ repaired: the pin move of ``rx3_data[16]``, an HB3xp67 at the scan input (+11.12
 extraction), and net3107's driver from LVT to SLVT (315 ps). The last changes no wire, but the
 pass makes it, so it is dropped with the pass. The three items stand in signoff/pending.
 
+A second run on the same database (``--only`` lock, design, size, gatesim, equiv, rtl, crossings,
+frozen, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, rebuilt, goals,
+faults, ``--record``) passed every check that it judged: equivalence (2,883 registers, 992 macro
+inputs), gate-level simulation of both netlists from four starts, power 593.4 mW and IR drop
+1.21% on each rail. Its goals check could not compute the die area and bench figures, which this
+selection of checks does not measure. A GDS streamed by hand from the stage's kept DEF, with the
+flow's own settings, passed LVS (7 items) and levels in a copy of the configuration that named that
+GDS. Its DRC ran on about 2 windows a minute, beside the other runs, and was stopped after 119
+of 706 windows without a verdict. Bench, coverage and mutants were not run here (CI runs them).
+
+The project's checks on the same database: ``scripts/check_layout.tcl`` passes every target (spares
+3.13%, reach 22.3 um, SLVT 16.28%, channels 11.664 um, nothing in the notch), and
+``scripts/scan_flush.py`` passes all 17 chains in 979 s. ``scripts/flat_timing.tcl`` on the
+netlists and extractions of the top's second run and the partition's sign-off run:
+
+.. code-block:: text
+
+   FAIL func setup between registers: worst slack -1.5 ps, TNS -1.5 ps over 1 endpoints of the 20000 worst endpoints
+       -1.5  u_link0/stat_ready$_SDFF_PP0_/QN -> u_status.selected_ready$_DFF_P_/D
+   PASS func hold between registers: worst slack 2.9 ps, TNS 0.0 ps over 0 endpoints of the 20000 worst endpoints
+
+At FF both modes miss hold on the sign-off's path, and the shift mode passes at SS:
+
+.. code-block:: text
+
+   FAIL func hold between registers: worst slack -11.3 ps, TNS -13.7 ps over 3 endpoints of the 20000 worst endpoints
+      -11.3  u_summer2.result[23]$_SDFF_PN0_/QN -> u_summer2.result[14]$_SDFF_PN0_/SI
+       -2.1  u_return6.stage_data[24]$_DFF_P_/QN -> return_data[216]$_DFF_P_/D
+       -0.3  u_return6.stage_data[12]$_DFF_P_/QN -> return_data[204]$_DFF_P_/D
+
+The partition's B0 stage, built from the empty folder as well, took the 4 rounds, 10 spare cells
+and 35 nets of r32, and ``signoff run signoff/fce_link_b0.toml`` gave SIGNOFF PASS with 30 checks
+and r32's figures (setup +1.539 ps, hold +7.106 ps).
+
 .. list-table::
    :header-rows: 1
 
@@ -112,7 +153,10 @@ pass makes it, so it is dropped with the pass. The three items stand in signoff/
      - 1 M3 spacing
    * - LVS
      - 4 shorts, 6 wires missing, 9,924 untapped n-wells
-     - not run
+     - passes (7 items)
+   * - DRC
+     - 146 and 1,290 corner spacings on M2 and M3, 3 more items
+     - stopped unfinished
    * - setup, hold (sign-off)
      - not given
      - +4.70 ps, -11.34 ps
@@ -131,7 +175,7 @@ Its gate list, written on r31's A0, takes the strobe's inverse from the input of
 drove it. In the netlist of the status read mend the strobe comes from a NOR2x1, so the list has
 to be written again for this A0, and until then ``make signoff`` builds no B0 top.
 
-Not run in r35: the end of the top's ECO stage, and the top's DRC, LVS, power, IR, equivalence, gate-level, bench and levels checks
-on its ECO database, its flat timing, scan flush, layout checks and hand-off, the top's B0
-sign-off, and the layer XOR. CI (``.ci/run``, clean clone, empty HOME) passed 17 steps in
-2,838 s on commit 5b4c44f, beside the top's detailed route and the partition's B0 stage.
+Not run in r35: the end of the top's ECO stage, a whole DRC of the top, the top's bench, coverage
+and mutants on this database (CI ran them on the RTL), its hand-off views, the top's B0 and its
+checks, and the layer XOR. CI (``.ci/run``, clean clone, empty HOME) passed 17 steps in 2,838 s on
+commit 5b4c44f, beside the top's detailed route and the partition's B0 stage.

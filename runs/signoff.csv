@@ -11,10 +11,10 @@ despina_fce,exceptions,15
 despina_fce,hold_slack_ns,-0.011339
 despina_fce,max_delays_ns,10.8138
 despina_fce,period_ns,0.8138
-despina_fce,power_mw,593.368
+despina_fce,power_mw,593.38
 despina_fce,setup_slack_ns,0.004697
 despina_fce,synth_cells,19735
-despina_fce,timed_endpoints,13791
+despina_fce,timed_endpoints,13795
 despina_fce,wire_length_um,327008
 despina_fce_b0,bench_cycles,40106
 despina_fce_b0,bench_latency_cycles,24

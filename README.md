@@ -22,19 +22,19 @@ with its M6 wiring, the corner region and the notch.
 ## Targets and results
 
 The design is **not signed off**. In run r35 both levels were built from an empty build folder.
-The partition gives **SIGNOFF PASS** again with r32's figures (setup +2.9 ps, hold +7.8 ps), as
-did its revision B0 in r32 (setup +1.5 ps, hold +7.1 ps), whose first B0 stage had failed hold at FF by 13.3 ps until the gates kept the write
-enable's hold buffers. The top's stages equal r33's up to its final stage (setup -49.5 ps, hold
+The partition gives **SIGNOFF PASS** again with r32's figures (setup +2.9 ps, hold +7.8 ps), and
+so does its revision B0 (setup +1.5 ps, hold +7.1 ps, as in r32), whose first B0 stage of r32 had
+failed hold at FF by 13.3 ps until the gates kept the write enable's hold buffers. The top's stages equal r33's up to its final stage (setup -49.5 ps, hold
 -26.6 ps, one router spacing at `rx3_data[16]`, spares 3.13%). Its ECO stage keeps a pass of new
 cells and wires only when the check of the pass's routing windows finds no violation, and none
 routed clean in r29 to r34. Otherwise it writes the database of its threshold swaps, which has the
-final stage's wires. A sign-off run of that database's routing, slack, clocks, electrical,
-placement and structure checks (r35) failed one M3 spacing (`rx3_data[16]` against VDD), hold by 11.3 ps at FF
-and 3.4 ps at TT on one scan input, and slew by 17.5 ps on one pin, and passed port skew (32.2 ps
-at worst against 40.7 ps); its DRC, LVS, power, IR, function and equivalence checks have not run on
-it. The top's figures for those checks below are therefore still those of run r31 on the database
-of commit 1ce8f9a, which has the old status logic and 2.69% spares, and the top's B0 has no
-sign-off run on r32 to r35.
+final stage's wires. In sign-off runs of every check but bench, coverage, mutants and DRC (r35)
+that database failed one M3 spacing (`rx3_data[16]` against VDD), hold by 11.3 ps at FF and 3.4 ps
+at TT on one scan input, and slew by 17.5 ps on one pin, and passed the rest, among them LVS,
+equivalence, gate-level simulation, port skew (32.2 ps at worst against 40.7 ps) and IR drop. Its
+DRC was stopped unfinished. Its scan flush and layout checks pass, and flat timing misses setup by
+1.5 ps at SS and hold by 11.3 ps at FF. The top's B0 stage stops on this A0 (see the open items), so the top's B0 has no sign-off
+run on r32 to r35.
 There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
 the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
 register at the top was kept apart for the reason given in r26, and the status read's start waits
@@ -51,23 +51,23 @@ and IR drop are estimates.
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 setup +1.5 ps, hold +7.1 ps (the first B0 stage of r32 failed hold at FF by 13.3 ps) | sign-off of r32 (8430288, B0 81f682a) | met |
 | timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; the rebuilt top's ECO database (threshold swaps): setup +4.7 ps, hold -11.3 ps at FF and -3.4 ps at TT on `u_summer2.result[14]`'s scan input | full sign-off of r30's ECO stage (1ce8f9a), r31; sign-off of r35's ECO database (5b4c44f), routing, slack, clocks, electrical, placement and structure, recorded | open for r35 |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a) and r28 | met |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF (r31); the rebuilt top's ECO database: setup -1.5 ps in `func` at SS (`u_link0/stat_ready` to `u_status.selected_ready`), hold +2.9 ps at SS, hold -11.3 ps at FF in both modes (3 endpoints, the scan input of `u_summer2.result[14]` as in sign-off) | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a), r28 and r35 | met in r31, open for r35 |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage (r30); the rebuilt top's ECO database keeps that one, which sign-off's routing check reads as 1 M3 spacing | r28, r30, r35 | met in r30's top, open for r35 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops; the partition clean again in r35; not run on the rebuilt top | sign-off of r28, r31 and r35 (partition) | met in r31's A0, open for r35's top and B0 |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops; both revisions of the partition clean again in r35; the rebuilt top's ECO database passes LVS, equivalence and gate-level simulation, and its DRC was stopped unfinished | sign-off of r28, r31 and r35 | met in r31's A0, DRC open for r35's top, B0 top open |
 | slew | Liberty limits | none over at either level (top 309.1 ps against 320 ps) in r31; the rebuilt top's ECO database: 337.5 ps at `_23846_/B` (a load of net3107) against 320 ps | sign-off of r28, r31 and r35 | met in r31, open for r35 |
 | clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 52.5 ps; the rebuilt top's ECO database 54.1 ps) | sign-off of r28, r31 and r35 | met |
 | port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 20.5 ps (SS), 19.7 ps (TT), 19.5 ps (FF) (r31); the rebuilt top's ECO database 32.2 ps (SS), 27.7 ps (TT), 30.6 ps (FF) | sign-off of r28, r31 and r35 | met |
 | IR drop, fce_link | 1.0% inside a partition | passes at 72.8 mW | sign-off of r32 | met |
-| IR drop, despina_fce | 2.0% at the top | 1.21% at 593 mW, the partitions' power included | sign-off of r31 | met |
+| IR drop, despina_fce | 2.0% at the top | 1.21% at 593 mW, the partitions' power included (r31); 1.21% at 593.4 mW on the rebuilt top's ECO database (r35) | sign-off of r31 and r35 | met |
 | insertion and skew | reported | fce_link 271.9 to 338.5 ps (mean 298.0 ps), skew 66.5 ps at SS (r32); top registers 842.9 to 1,117.8 ps (mean 883.7 ps), partition flops 880.5 to 913.8 ps at SS (r31) | `scripts/clock_report.tcl` | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.74% | `scripts/check_layout.tcl`, r32 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 16.04% (top, r33 final stage) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 16.28% (top, r35 ECO database) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met in fce_link; met at the top's final stage, its ECO database not built |
+| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met (the top's ECO database of r35 reads the same) |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r33's final stage (465 in r31), all pass | `scripts/scan_flush.py` | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r33's final stage and on r35's ECO database (465 in r31), all pass | `scripts/scan_flush.py` | met |
 | CI time | about 20 minutes | 1,131 s on a quiet machine (46a43b9, r32); 1,266 s beside the top's ECO stage (ffaed0a, r34); 2,838 s beside the top's detailed route and the partition's B0 stage, 17 steps passed (5b4c44f, r35) | `.ci/run` from a clean clone with an empty HOME | met on a quiet machine |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
@@ -97,9 +97,10 @@ Open:
   reach setup +3.96 ps and hold -11.34 ps on the flow's extraction. The rest needs new cells and
   wires (a delay cell at `u_summer2.result[14]`'s scan input, the pin move of `rx3_data[16]`, clock
   pin moves), and the pass that makes them routes 11 nets in three windows, none holding a
-  partition. The router leaves no violation in its windows, but the check of the spliced wiring
-  finds corner spacings and end-of-line keep-outs to held nets, which the router does not keep
-  from special wiring (r34_top_eco.rst). The stage therefore keeps the database of its threshold
+  partition. In r34 the router left no violation in its windows, but the check of the spliced
+  wiring found corner spacings and end-of-line keep-outs to held nets, which the router does not
+  keep from special wiring (r34_top_eco.rst). In r35 the router itself left up to 9 violations in
+  the same windows, and the check found 632. The stage therefore keeps the database of its threshold
   swaps, and the three sign-off items in signoff/pending stay open (r35_clean_build.rst). The
   faster flavour of net3107's driver (315 ps) changes no wire but is made inside the pass, so it
   is dropped with it.
@@ -110,8 +111,11 @@ Open:
   revision B0; a whole run from a clean clone has not been timed against the six-hour aim. In r35
   the partition was built to its views in 116 minutes (detailed route 76), and the top from its
   floorplan to its final stage in 147 (global route 12, detailed route 110), beside the
-  partition's sign-off, its B0 stage and CI; the top's ECO stage took about 20 minutes to its
-  threshold swaps' database, and its first pass was still routing 30 minutes later.
+  partition's sign-off, its B0 stage and CI. The top's ECO stage took about 20 minutes to its
+  threshold swaps' database, and its first pass 123 minutes for its first round of window
+  routing, after which the check found 632 violations. The stage was stopped in its second
+  round, so with up to three rounds a whole run can spend several hours there before the stage
+  writes the threshold swaps' database.
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
