@@ -26,7 +26,7 @@ set eco_hold_trigger 1
 set eco_slew_limit 318
 set eco_slew_target 300
 set eco_split_buffer BUFx4_ASAP7_75t_L
-set eco_clock_slew_target 63
+set eco_clock_slew_target 58
 set eco_passes 2
 set window [expr {0.05 * 813.8}]
 set port_target [expr {0.7 * $window}]
@@ -86,6 +86,18 @@ proc move_clock_pin {iterm net reason} {
   puts "clock pin [[$iterm getInst] getName]/CLK from [$old getName] to [$net getName]: $reason"
 }
 
+# Sign-off limits clock-pin slew at TT, so the stage measures it there.
+proc typical_slew {pin} {
+  set scene [sta::find_scene typical]
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 4])}]
+    }
+  }
+  return $worst
+}
+
 proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
@@ -108,6 +120,41 @@ proc net_slew {net} {
   return $worst
 }
 
+
+# A faster flavour of the same cell keeps the footprint and every wire, so it needs only to meet the limit. In r34's
+# first run the BUFx3 that replaced net3107's BUFx2 routed both its nets again, and the router left them against 17
+# end-of-line and corner spacings to held nets that its check found.
+proc slew_by_flavour {net driver start} {
+  global eco_slew_limit
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+    return 0
+  }
+  foreach candidate [lrange [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL] [expr {$flavour eq "R" ? 0 : 1}] end] {
+    if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
+    replace_cell [$driver getName] $candidate
+    set slew [net_slew $net]
+    if {$slew <= $eco_slew_limit} {
+      puts [format "eco: slew: %s from %s, %.0f ps, to %s, %.0f ps" [$net getName] $master $start $candidate $slew]
+      return 1
+    }
+  }
+  replace_cell [$driver getName] $master
+  return 0
+}
+
+# slew by faster flavours, before any wire changes
+proc slew_flavours {} {
+  global block eco_slew_limit
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    set start [net_slew $net]
+    if {$start <= $eco_slew_limit} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [[$driver getInst] isDoNotTouch]} continue
+    slew_by_flavour $net [$driver getInst] $start
+  }
+}
 
 proc route_violations {report} {
   return [regexp -all {violation type} $report]
@@ -217,6 +264,18 @@ proc clock_score {port_pins} {
   return [list [expr {$missed + 0.01 * min($setup, $hold, $port)}] $setup $hold $worst_port]
 }
 
+proc port_clock_pins {} {
+  global block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}} continue
+    dict for {name inst} [port_registers_of $bterm] {
+      lappend found [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
 proc clock_flavours {} {
   global block window
   set faster {R L L SL}
@@ -229,13 +288,7 @@ proc clock_flavours {} {
       dict lappend chains $region [list $index $inst]
     }
   }
-  set port_pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {clk_core clk_cfg rst_core_n rst_cfg_n scan_en}} continue
-    dict for {name inst} [port_registers_of $bterm] {
-      lappend port_pins [$inst findITerm CLK]
-    }
-  }
+  set port_pins [port_clock_pins]
 
   # each region's registers
   set members {}
@@ -444,6 +497,76 @@ proc hold_flavours {} {
   puts [format "eco: hold flavour swaps: %d, hold now %.2f ps" $swaps [worst_hold]]
 }
 
+# hold by clock buffer flavours
+# A hold miss between two regions may have no data cell left to slow: u_summer2.result[23] in the strip drove the
+# scan input of u_summer2.result[14] in the corner through one R buffer, at -11.34 ps at FF (r35). The tree's
+# buffers below the trunk on the worst hold path's launch side take a slower flavour, and those on its capture side
+# a faster one, each step taking the single change that most raises the clock score.
+proc clock_buffers_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $found] < 16} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match clktrunk_* [$inst getName]] || [$inst findITerm A] eq "NULL"} break
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+proc hold_clock_flavours {} {
+  global eco_hold_margin
+  set port_pins [port_clock_pins]
+  set score [clock_score $port_pins]
+  for {set step 0} {$step < 12 && [lindex $score 2] < $eco_hold_margin} {incr step} {
+    set path_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+    set sides {}
+    foreach point {startpoint endpoint} {
+      set buffers {}
+      if {![catch {sta::sta_to_db_pin [get_property $path_end $point]} iterm] && $iterm ne "" && $iterm ne "NULL"} {
+        set clock_pin [registers_clock [$iterm getInst]]
+        if {$clock_pin ne "NULL"} {
+          set buffers [clock_buffers_above $clock_pin]
+        }
+      }
+      lappend sides $buffers
+    }
+    lassign $sides launch capture
+    set moves {}
+    foreach inst $launch {
+      if {$inst ni $capture} {
+        lappend moves [list $inst {SL L L R}]
+      }
+    }
+    foreach inst $capture {
+      if {$inst ni $launch} {
+        lappend moves [list $inst {R L L SL}]
+      }
+    }
+    set best {}
+    foreach move $moves {
+      lassign $move inst table
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour] || ![dict exists $table $flavour]} continue
+      set next ${base}_ASAP7_75t_[dict get $table $flavour]
+      replace_cell [$inst getName] $next
+      set trial [clock_score $port_pins]
+      replace_cell [$inst getName] $master
+      if {[lindex $trial 0] > [lindex $score 0] + 0.2 && ($best eq "" || [lindex $trial 0] > [lindex $best 0])} {
+        set best [list {*}$trial $inst $next]
+      }
+    }
+    if {$best eq ""} break
+    lassign $best value setup hold port inst next
+    replace_cell [$inst getName] $next
+    set score [lrange $best 0 3]
+    puts [format "eco: hold by clock flavour: %s to %s, score %.2f ps (setup %.2f, hold %.2f, port %.1f)" \
+      [$inst getName] $next $value $setup $hold $port]
+  }
+}
+
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fillers {}
 foreach flavour {L R SL} {
@@ -490,8 +613,7 @@ proc wire_repairs {} {
   foreach inst [$block getInsts] {
     set iterm [registers_clock $inst]
     if {$iterm eq "NULL"} continue
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew ne "" && $slew > $eco_clock_slew_target} {
+    if {[typical_slew [sta_pin $iterm]] > $eco_clock_slew_target} {
       incr clocks
     }
   }
@@ -535,6 +657,14 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold [expr {8 + $eco_partition_hold_margin}] [lmap name [dict keys $fed] {sta::find_pin "$name/CLK"}]
 puts "eco: [dict size $fed] registers fed by the partitions take $eco_partition_hold_margin ps more hold margin"
 
+# setup margin at the partitions' outputs
+# Flat timing of both levels read the path from u_link0's stat_ready into u_status.selected_ready 10.4 ps slower
+# than the partition's timing view did (r35, -1.5 ps against +8.9 ps at SS), 2.5% of the view's 419 ps arc. The
+# partitions' arcs take 3% more late derate in this stage.
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [sta::find_instance [$inst getName]] : [continue]}}]
+set_timing_derate -late 1.08 -cell_delay $partitions
+puts [format "eco: %d partitions take 1.08 late derate, setup now %.2f ps" [llength $partitions] [worst_setup]]
+
 # The margin is set on a register's clock pin and so reaches its scan input too, whose path starts at a top register
 # (u_return6.stage_data[1] at +0.44 ps in r33, +12.44 ps without the margin). The repairs count it only on paths
 # that start in a partition.
@@ -568,6 +698,10 @@ proc hold_slack {pin} {
 clock_flavours
 setup_flavours
 hold_flavours
+hold_clock_flavours
+setup_flavours
+hold_flavours
+slew_flavours
 
 # database and DEF first, since extraction drops the router's patches
 proc write_outputs {} {
@@ -667,33 +801,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       puts "eco: slew: [$net getName] at [format %.0f $start] ps has no driver that can be resized"
       continue
     }
+    if {[slew_by_flavour $net $driver $start]} continue
     set master [[$driver getMaster] getName]
-    set best $master
-    set best_slew $start
-
-    # A faster flavour of the same cell keeps the footprint and every wire, so it needs only to meet the limit. In
-    # r34's first run the BUFx3 that replaced net3107's BUFx2 routed both its nets again, and the router left them
-    # against 17 end-of-line and corner spacings to held nets that its check found.
-    set faster {}
-    if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
-      set faster [lrange [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL] [expr {$flavour eq "R" ? 0 : 1}] end]
-    }
-    foreach candidate $faster {
-      if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
-      replace_cell [$driver getName] $candidate
-      set slew [net_slew $net]
-      if {$slew < $best_slew} {
-        set best $candidate
-        set best_slew $slew
-      }
-      if {$slew <= $eco_slew_limit} break
-    }
-    if {$best_slew <= $eco_slew_limit} {
-      replace_cell [$driver getName] $best
-      puts [format "eco: slew: %s from %s, %.0f ps, to %s, %.0f ps" [$net getName] $master $start $best $best_slew]
-      continue
-    }
-    replace_cell [$driver getName] $master
     set best $master
     set best_slew $start
     foreach candidate [larger_masters [$driver getMaster]] {
@@ -856,14 +965,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
   # clock pins over the slew target
   # The tree builder stretched clk_cfg's leaf 24 over two clusters, 118 um from the configuration channel's north
-  # end to the status registers, which saw 87.0 ps at SS and 83.7 ps at TT (r28). Such a pin moves to the nearest
-  # leaf of its clock whose registers sit within 20 ps of it. The target at SS stands for the 60 ps limit at TT,
-  # since these pins' slew at TT is 0.96 times that at SS.
+  # end to the status registers, which saw 83.7 ps at TT (r28). Such a pin moves to the nearest leaf of its clock
+  # whose registers sit within 20 ps of it.
   foreach inst [$block getInsts] {
     set iterm [registers_clock $inst]
     if {$iterm eq "NULL"} continue
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew eq "" || $slew <= $eco_clock_slew_target} continue
+    set slew [typical_slew [sta_pin $iterm]]
+    if {$slew <= $eco_clock_slew_target} continue
     set found [clock_arrival $iterm]
     if {![llength $found]} continue
     lassign [centre $inst] x y
