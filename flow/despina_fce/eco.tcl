@@ -462,6 +462,147 @@ proc move_pins {moves} {
   }
 }
 
+# a net's entry in a DEF's NETS section, on one line
+proc def_entry {path name} {
+  set stream [open $path]
+  set inside 0
+  set entry ""
+  set found ""
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    append entry " " [string trim $line]
+    if {![string match *\; [string trim $line]]} continue
+    if {[regexp {^\s*-\s+(\S+)} $entry -> net_name] && [string map {\\ {}} $net_name] eq $name} {
+      set found $entry
+      break
+    }
+    set entry ""
+  }
+  close $stream
+  return $found
+}
+
+# The routed points of an entry that lie on a pin's column within 1 um of the pin move with it along its edge. Every
+# point is written out in full, and an entry whose paths would then leave their tracks is refused.
+proc shift_column {entry upright column step low high} {
+  set start [string first "+ ROUTED " $entry]
+  set head [string range $entry 0 [expr {$start + 8}]]
+  set text [string range $entry [expr {$start + 9}] end]
+  set tail ""
+  if {[regexp -indices {\s\+ } $text found]} {
+    set tail [string range $text [lindex $found 0] end]
+    set text [string range $text 0 [expr {[lindex $found 0] - 1}]]
+  }
+  set tokens [regexp -all -inline {\S+} $text]
+  set result {}
+  set path {}
+  set index 0
+  set x ""
+  set y ""
+  while {$index < [llength $tokens]} {
+    set token [lindex $tokens $index]
+    incr index
+    if {$token eq "RECT"} {
+      lappend result {*}[lrange $tokens [expr {$index - 1}] [expr {$index + 5}]]
+      incr index 6
+      continue
+    }
+    if {$token eq "NEW"} {
+      set path {}
+    }
+    if {$token ne "("} {
+      lappend result $token
+      continue
+    }
+    set values {}
+    while {[set value [lindex $tokens $index]] ne ")"} {
+      lappend values $value
+      incr index
+    }
+    incr index
+    lassign $values px py extension
+    set x [expr {$px eq "*" ? $x : $px}]
+    set y [expr {$py eq "*" ? $y : $py}]
+    set along [expr {$upright ? $y : $x}]
+    set across [expr {$upright ? $x : $y}]
+    set new_x $x
+    set new_y $y
+    if {$across == $column && $along >= $low - 1000 && $along <= $high + 1000} {
+      if {$upright} {
+        set new_x [expr {$x + $step}]
+      } else {
+        set new_y [expr {$y + $step}]
+      }
+    }
+    if {[llength $path] && [lindex $path 0] != $new_x && [lindex $path 1] != $new_y} {
+      return ""
+    }
+    set path [list $new_x $new_y]
+    lappend result ( $new_x $new_y {*}$extension )
+  }
+  return "$head[join $result { }]$tail"
+}
+
+# violations of a router report, each with its text
+proc report_entries {report} {
+  return [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} $report]
+}
+
+# pins beside a supply strap, moved with their wires
+# The final stage's wire to such a pin reaches its column by a short stub, so the stub moves with the pin and the wire
+# across to it takes the new end. The move is kept where the router's checker finds no violation at the net within
+# 10 um of the pin, and then needs no routing window.
+proc pins_with_wires {} {
+  global block violation_report source_def scratch
+  set nets [named_nets $violation_report]
+  foreach move [pins_beside_straps] {
+    lassign $move bterm bpin layer x0 y0 x1 y1 upright step
+    set net [$bterm getNet]
+    set name [$net getName]
+    if {![dict exists $nets $name]} continue
+    set old [def_entry $source_def $name]
+    set column [expr {$upright ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    set low [expr {$upright ? $y0 : $x0}]
+    set high [expr {$upright ? $y1 : $x1}]
+    set new [shift_column $old $upright $column $step $low $high]
+    if {$new eq ""} {
+      puts "eco: pin $name: its wire can't follow a move of [expr {$step / 1000.0}] um"
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    move_pins [list $move]
+    import_route $net $new
+
+    # The router's checker runs in a session of its own, since in this one it would stay registered for every
+    # later change to the database, and removing the fillers then took over 20 minutes.
+    set box [list [expr {$x0 - 10000}] [expr {$y0 - 10000}] [expr {$x1 + 10000}] [expr {$y1 + 10000}]]
+    write_db $scratch.pin.odb
+    write_list $scratch.pin.tcl [list "read_db $scratch.pin.odb" "drt::check_drc -box {$box} -output_file $scratch.pin"]
+    exec openroad -exit -no_splash -no_init -threads [ord::thread_count] $scratch.pin.tcl > $scratch.pin.log 2>@1
+    set stream [open $scratch.pin]
+    set found [lmap entry [report_entries [read $stream]] {expr {[dict exists [named_nets $entry] $name] ? $entry : [continue]}}]
+    close $stream
+    if {[llength $found]} {
+      puts "eco: pin $name moved with its wire leaves [llength $found] violations, and stays"
+      puts [join $found \n]
+      odb::dbWire_destroy [$net getWire]
+      set moved [expr {$upright ? [list [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1]
+        : [list $x0 [expr {$y0 + $step}] $x1 [expr {$y1 + $step}]]}]
+      move_pins [list [list $bterm [lindex [$bterm getBPins] 0] $layer {*}$moved $upright [expr {-$step}]]]
+      import_route $net $old
+      continue
+    }
+    set violation_report [join [lmap entry [report_entries $violation_report] {
+      expr {[dict exists [named_nets $entry] $name] ? [continue] : $entry}
+    }] \n]
+    puts "eco: pin $name moved with its wire, and the checker finds no violation at it"
+  }
+}
+
 # hold by slower flavours
 # A data cell on the worst hold path of an endpoint under the margin takes the next slower flavour (SL to L, L to
 # R) while the endpoint keeps the setup margin.
@@ -731,6 +872,7 @@ proc keep_outputs {description} {
   set kept [format "%s (setup %.2f ps, hold %.2f ps)" $description [worst_setup] [worst_hold]]
 }
 
+pins_with_wires
 set needed [wire_repairs]
 
 # a filler matches the implant of the cells beside it, which the swaps may have changed
