@@ -17,8 +17,8 @@ gds = "build/b0/despina_fce/final.gds"
 [frozen]
 start = "build/despina_fce/$a0_stage.odb"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-reason = "revision B0 changes only the metal of the routed A0 top, which keeps its cells, clock tree, pins and outline; the four spare flops that hold the saturation flags for the status packet take the names of the hold register's flops, which have no reset and can be paired only by name"
-except = ["spare42_4_SDFHx1", "spare48_4_SDFHx1", "spare43_4_SDFHx1", "spare41_4_SDFHx1", "u_status.hold_saturation*"]
+reason = "revision B0 changes only the metal of the routed A0 top, which keeps its cells, clock tree, pins and outline; the four spare flops that hold the saturation flags for the status packet take the names of the hold register's flops, which have no reset and can be paired only by name. The spares are those that the B0 stage's gate list names for the hold flags on this A0 database, and their new names follow from the script"
+except = ["spare43_4_SDFHx1", "spare48_4_SDFHx1", "spare42_2_SDFHx1", "spare49_4_SDFHx1", "u_status.hold_saturation*"]
 
 [[mode]]
 name = "func"
@@ -128,9 +128,9 @@ files = ["build/b0/tb/despina_fce_tb.sv"]
 inc = ["tb/b0"]
 plusargs = ["+test=update_round"]
 
-# The change uses 30 spare cells in place and rewires them: for each port two flip-flops and five gates, and one
-# NOR2 and one AND2 for all ports. The nets that the stage routes again are the changed nets and the held nets that
-# its check routes with them, at most 198.
+# The change uses 30 spare cells in place and rewires them: for each port two flip-flops and five gates, and for all
+# ports one AND2 for the clear and one for the answer strobe. The nets that the stage routes again are the changed
+# nets and the held nets that its check routes with them, at most 198.
 [[goal]]
 figure = "cells_added"
 max = 0
