@@ -134,9 +134,10 @@ hold register when the snapshot is taken, and cleared at that snapshot and by a 
 saturation in the snapshot's own cycle sets the flag again, so the next snapshot reports it. The
 flags go into the reserved field of status word 0, bits [26:23] (bit 23 + r for port r).
 
-The flag flip-flop ``F`` and the hold flip-flop ``H`` of each port hold their values on their QN
-outputs, so each D input is the complement of the next value. ``keep`` is high while neither a
-snapshot nor a core reset clears the flags.
+The flag flip-flop ``F`` of each port holds the flag on its QN output, so its D input is the
+complement of the next value. The hold flip-flop ``H`` holds the hold flag in the polarity of the
+RTL's hold register, whose QN is the inverse. ``keep`` is high while neither a snapshot nor a core
+reset clears the flags.
 
 .. list-table::
    :header-rows: 1
@@ -146,42 +147,68 @@ snapshot nor a core reset clears the flags.
      - B0 change
      - spare cells
    * - ``u_status/snapshot`` and ``core_rst_n``
-     - ``keep = NOR2(snapshot, NOT core_rst_n)``, one for all ports
-     - 1 NOR2
+     - ``keep = AND2(NOT snapshot, core_rst_n)``, one for all ports
+     - 1 AND2
    * - ``u_summerR/saturation_event`` (each port)
-     - ``F.D = AOI21(F.QN, keep, event)``, so ``F.QN`` is the flag; the event passes an AND2 with both
-       inputs on it half way to the flag
-     - 1 scan flop on ``clk_core``, 1 AOI21, 1 AND2
+     - ``F.D = AOI21(F.QN, keep, event)``, so ``F.QN`` is the flag; an event that runs more than
+       120 um to its flag passes an AND2 with both inputs on it half way
+     - 1 scan flop on ``clk_core``, 1 AOI21, and 1 AND2 for a far event
    * - ``u_status/snapshot``
-     - ``H.D = AO22(snapshot, F.QN, NOT snapshot, NOT H.QN)``, so ``H`` holds the flag in the
-       register's own polarity and ``NOT H.QN``, from an INV, is the hold flag; ``H`` takes the name
-       of the RTL's hold register, which has no reset, so that the equivalence checks pair it
+     - ``H.D = AO22(snapshot, F.QN, NOT snapshot, NOT H.QN)``, and ``NOT H.QN``, from an INV, is the
+       hold flag; ``H`` takes the name of the RTL's hold register, which has no reset, so that the
+       equivalence checks pair it
      - 1 scan flop on ``clk_core``, 1 AO22, 1 INV
-   * - ``u_status/answer`` and the D input of ``cfg_out_data[23 + r]``
-     - ``D = AO22(answer, H.QN, D_A0, D_A0)``; the A0 logic holds the bit at zero in the answer's
-       cycle, so word 0 takes the hold flag there and every other word keeps its A0 value; the
-       four gates read ``answer`` from one INV on the input of its driving inverter, and the hold
-       flag from the INV on ``H.QN``
-     - 1 AO22, and 1 INV for all ports
+   * - ``u_status/answer`` and the next value of ``cfg_out_data[23 + r]``
+     - ``next = AO22(answer, NOT H.QN, NOT answer, next_A0)``, so word 0 takes the hold flag and every
+       other word keeps its A0 value; the four gates read ``answer`` from one AND2 with both inputs on
+       it and ``NOT answer`` from one NAND2 on that AND2
+     - 1 AO22, and 1 AND2 and 1 NAND2 for all ports
 
-The change takes 30 cells: 8 flip-flops and 22 gates. The hold flags are on ``clk_core`` like the
+The A0 logic already holds the bit at zero in the answer's cycle, but only in the reachable states
+of the status machine, while the equivalence check compares next states in every state, so the
+word gate is a full mux. With three far events the change takes 30 cells: 8 flip-flops and 22
+gates. The script stops if it needs more. The hold flags are on ``clk_core`` like the
 rest of the hold register and are read by the ``clk_cfg`` side only after the acknowledge, as the
 other status fields are.
+
+The script finds every A0 net by a rule that holds for any netlist of the A0 RTL, never by the
+cell that drives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - net
+     - found as
+   * - ``snapshot``, ``core_rst_n``, ``saturation_event``
+     - the register of that name; a pin takes the net of the polarity that it needs, nearest to it,
+       from the tree of buffers and inverters behind the register's QN, hold buffers' outputs aside
+   * - ``answer``
+     - the kept net ``u_status.answer``, which carries the strobe in its own polarity
+   * - next value of ``cfg_out_data[23 + r]``
+     - the register's D input and the chain of buffers that drives it alone, back to the logic that
+       makes the value; the word gate goes into the chain at the buffer nearest to it
+   * - spare cells
+     - the nearest free spare of the cell to the cells that its nets serve, and for a flip-flop one
+       whose clock pin reaches the ``clk_core`` port through buffers and inverters, with no clock gate
 
 Gates as run
 ~~~~~~~~~~~~
 
 The top's B0 stage (``flow/eco_b0.tcl`` with ``flow/despina_fce/eco_b0.tcl``) took these spare
-cells on the routed A0 database of commit 1ce8f9a in run r31, on 8 threads. The flags stand beside
-the status hold register with the hold flags, where the snapshot and the clear are, so only each
-port's saturation event runs from its summer, through an AND2 half way. The clear's net had made
-the snapshot's path to the flags 43 ps late when the flags stood beside the summers, and the
-events' own nets, with 142 to 167 um of M3 each, reached 471 ps of slew without the AND2s. The four
-hold flops are the spares ``spare42_4_SDFHx1``, ``spare48_4_SDFHx1``, ``spare43_4_SDFHx1`` and
-``spare41_4_SDFHx1`` under the hold register's names. The run used 30 cells, 8 flip-flops and 22
-gates, and routed 84 nets again in seven rounds. Setup was +3.88 ps and hold +11.42 ps on the
-flow's extraction, and one pin is over the slew limit: ``cfg_out_data[26]$_SDFFE_PN0P_/D`` at
-363.9 ps, driven by its word gate.
+cells on the routed A0 database of run r36, with the partition's B0 views, on 8 threads. The flags stand beside the status hold register, each in one of the four clusters nearest
+the snapshot, and each hold flop stands in the cluster nearest to the middle of its flag and its
+packet bit's first buffer, with its mux, inverter and word gate. The next values of
+``cfg_out_data[26:23]`` run from the status logic through two buffers, at y = 74 um and 38 um.
+The word gates in the clusters at y = 82, 77 and 127 um go in ahead of the first buffer, and the
+one at y = 32 um ahead of the second. The event of port 3 runs 105 um to its flag and takes no
+AND2. The run used 30 cells, 8 flip-flops and 22 gates, and routed 69 nets again in three rounds,
+43 minutes in all. Of the 6 held nets that stayed routed nets, the router moved one.
+
+The stage's own report, which reads the constraints before its extraction, gave setup +5.04 ps
+and hold -3.55 ps at the scan input of ``u_return4.return_valid``, away from the change, and no
+pin over the slew, capacitance or fanout limits. Sign-off of the same database read setup +5.04 ps and hold +0.46 ps in both
+modes (run r36).
 
 .. list-table::
    :header-rows: 1
@@ -190,96 +217,96 @@ flow's extraction, and one pin is over the slew limit: ``cfg_out_data[26]$_SDFFE
    * - instance
      - cell
      - function
-   * - ``spare43_7_NOR2x1``
-     - ``NOR2x1_ASAP7_75t_L``
-     - ``keep = NOT (snapshot OR NOT core_rst_n)``
-   * - ``spare43_12_AOI21x1``
-     - ``AOI21x1_ASAP7_75t_L``
-     - ``NOT ((flag0 AND keep) OR event0)``
-   * - ``spare43_2_SDFHx1``
-     - ``SDFHx1_ASAP7_75t_L``
-     - ``flag0 on QN``
-   * - ``spare44_9_AND2x2``
+   * - ``spare49_8_AND2x2``
      - ``AND2x2_ASAP7_75t_L``
-     - ``event0, repeated``
-   * - ``spare48_12_AOI21x1``
-     - ``AOI21x1_ASAP7_75t_L``
-     - ``NOT ((flag1 AND keep) OR event1)``
-   * - ``spare48_2_SDFHx1``
-     - ``SDFHx1_ASAP7_75t_L``
-     - ``flag1 on QN``
-   * - ``spare44_8_AND2x2``
-     - ``AND2x2_ASAP7_75t_L``
-     - ``event1, repeated``
+     - ``keep = NOT snapshot AND core_rst_n``
    * - ``spare49_12_AOI21x1``
      - ``AOI21x1_ASAP7_75t_L``
-     - ``NOT ((flag2 AND keep) OR event2)``
+     - ``NOT ((flag0 AND keep) OR event0)``
    * - ``spare49_2_SDFHx1``
      - ``SDFHx1_ASAP7_75t_L``
+     - ``flag0 on QN``
+   * - ``spare53_8_AND2x2``
+     - ``AND2x2_ASAP7_75t_L``
+     - ``event0, repeated``
+   * - ``spare43_12_AOI21x1``
+     - ``AOI21x1_ASAP7_75t_L``
+     - ``NOT ((flag1 AND keep) OR event1)``
+   * - ``spare43_2_SDFHx1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``flag1 on QN``
+   * - ``spare44_9_AND2x2``
+     - ``AND2x2_ASAP7_75t_L``
+     - ``event1, repeated``
+   * - ``spare48_12_AOI21x1``
+     - ``AOI21x1_ASAP7_75t_L``
+     - ``NOT ((flag2 AND keep) OR event2)``
+   * - ``spare48_2_SDFHx1``
+     - ``SDFHx1_ASAP7_75t_L``
      - ``flag2 on QN``
-   * - ``spare53_9_AND2x2``
+   * - ``spare44_8_AND2x2``
      - ``AND2x2_ASAP7_75t_L``
      - ``event2, repeated``
-   * - ``spare42_12_AOI21x1``
+   * - ``spare44_12_AOI21x1``
      - ``AOI21x1_ASAP7_75t_L``
      - ``NOT ((flag3 AND keep) OR event3)``
-   * - ``spare42_2_SDFHx1``
+   * - ``spare44_4_SDFHx1``
      - ``SDFHx1_ASAP7_75t_L``
      - ``flag3 on QN``
-   * - ``spare49_9_AND2x2``
-     - ``AND2x2_ASAP7_75t_L``
-     - ``event3, repeated``
-   * - ``spare43_17_INVx1``
-     - ``INVx1_ASAP7_75t_L``
-     - ``answer, from the inverse at its driver's input``
-   * - ``spare43_14_AO22x1``
-     - ``AO22x1_ASAP7_75t_L``
-     - ``snapshot ? flag0 : hold0``
    * - ``u_status.hold_saturation[0]$_DFFE_PP_``
      - ``SDFHx1_ASAP7_75t_L``
-     - ``hold0 inverted on QN``
-   * - ``spare42_17_INVx1``
-     - ``INVx1_ASAP7_75t_L``
-     - ``hold0``
+     - ``hold0 inverted on QN, spare spare43_4_SDFHx1``
    * - ``spare43_15_AO22x1``
      - ``AO22x1_ASAP7_75t_L``
-     - ``cfg_out_data\[23\]$_SDFFE_PN0P_ D OR (answer AND hold0)``
+     - ``snapshot ? flag0 : hold0``
+   * - ``spare43_17_INVx1``
+     - ``INVx1_ASAP7_75t_L``
+     - ``hold0``
+   * - ``spare43_14_AO22x1``
+     - ``AO22x1_ASAP7_75t_L``
+     - ``answer ? hold0 : cfg_out_data[23]$_SDFFE_PN0P_ D``
+   * - ``u_status.hold_saturation[1]$_DFFE_PP_``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``hold1 inverted on QN, spare spare48_4_SDFHx1``
    * - ``spare48_14_AO22x1``
      - ``AO22x1_ASAP7_75t_L``
      - ``snapshot ? flag1 : hold1``
-   * - ``u_status.hold_saturation[1]$_DFFE_PP_``
-     - ``SDFHx1_ASAP7_75t_L``
-     - ``hold1 inverted on QN``
    * - ``spare48_17_INVx1``
      - ``INVx1_ASAP7_75t_L``
      - ``hold1``
    * - ``spare48_15_AO22x1``
      - ``AO22x1_ASAP7_75t_L``
-     - ``cfg_out_data\[24\]$_SDFFE_PN0P_ D OR (answer AND hold1)``
-   * - ``spare49_14_AO22x1``
-     - ``AO22x1_ASAP7_75t_L``
-     - ``snapshot ? flag2 : hold2``
+     - ``answer ? hold1 : cfg_out_data[24]$_SDFFE_PN0P_ D``
    * - ``u_status.hold_saturation[2]$_DFFE_PP_``
      - ``SDFHx1_ASAP7_75t_L``
-     - ``hold2 inverted on QN``
-   * - ``spare49_17_INVx1``
+     - ``hold2 inverted on QN, spare spare42_2_SDFHx1``
+   * - ``spare42_15_AO22x1``
+     - ``AO22x1_ASAP7_75t_L``
+     - ``snapshot ? flag2 : hold2``
+   * - ``spare42_17_INVx1``
      - ``INVx1_ASAP7_75t_L``
      - ``hold2``
    * - ``spare42_14_AO22x1``
      - ``AO22x1_ASAP7_75t_L``
-     - ``cfg_out_data\[25\]$_SDFFE_PN0P_ D OR (answer AND hold2)``
-   * - ``spare42_15_AO22x1``
-     - ``AO22x1_ASAP7_75t_L``
-     - ``snapshot ? flag3 : hold3``
+     - ``answer ? hold2 : cfg_out_data[25]$_SDFFE_PN0P_ D``
    * - ``u_status.hold_saturation[3]$_DFFE_PP_``
      - ``SDFHx1_ASAP7_75t_L``
-     - ``hold3 inverted on QN``
-   * - ``spare41_17_INVx1``
-     - ``INVx1_ASAP7_75t_L``
-     - ``hold3``
+     - ``hold3 inverted on QN, spare spare49_4_SDFHx1``
    * - ``spare49_15_AO22x1``
      - ``AO22x1_ASAP7_75t_L``
-     - ``cfg_out_data\[26\]$_SDFFE_PN0P_ D OR (answer AND hold3)``
+     - ``snapshot ? flag3 : hold3``
+   * - ``spare49_17_INVx1``
+     - ``INVx1_ASAP7_75t_L``
+     - ``hold3``
+   * - ``spare49_14_AO22x1``
+     - ``AO22x1_ASAP7_75t_L``
+     - ``answer ? hold3 : cfg_out_data[26]$_SDFFE_PN0P_ D``
+   * - ``spare43_8_AND2x2``
+     - ``AND2x2_ASAP7_75t_L``
+     - ``answer, repeated``
+   * - ``spare43_5_NAND2x1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``NOT answer``
 
 Spare cells
 -----------

@@ -522,3 +522,17 @@ fill, taps or macros.
      - 1 (sign-off routing check)
      - 3,466
      - r35_clean_build.rst
+   * - r36
+     - top
+     - 1ba64ae, 9b70ff9
+     - the top's ECO stage on r35's final database closes A0 by clock and data flavours and a pin
+       moved with its wire, and every sign-off check passes (DRC in a run of its own); the B0 top,
+       written again by rule, fails only the goals that count its four renamed spares, and its
+       scan flush fails on them
+     - +5.03 (sign-off, top ECO; B0 +5.04)
+     - 0
+     - +0.46 ps (sign-off, FF)
+     - 0
+     - 0
+     - 3,466
+     - r36_top_flavour_closure.rst

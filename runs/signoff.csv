@@ -8,11 +8,11 @@ despina_fce,core_area_um2,341837
 despina_fce,die_area_um2,346137
 despina_fce,excepted_endpoints,629
 despina_fce,exceptions,15
-despina_fce,hold_slack_ns,-0.011339
+despina_fce,hold_slack_ns,0.000455
 despina_fce,max_delays_ns,10.8138
 despina_fce,period_ns,0.8138
-despina_fce,power_mw,593.38
-despina_fce,setup_slack_ns,0.004697
+despina_fce,power_mw,593.388
+despina_fce,setup_slack_ns,0.005031
 despina_fce,synth_cells,19735
 despina_fce,timed_endpoints,13795
 despina_fce,wire_length_um,327008

@@ -21,20 +21,23 @@ with its M6 wiring, the corner region and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. In run r35 both levels were built from an empty build folder.
-The partition gives **SIGNOFF PASS** again with r32's figures (setup +2.9 ps, hold +7.8 ps), and
-so does its revision B0 (setup +1.5 ps, hold +7.1 ps, as in r32), whose first B0 stage of r32 had
-failed hold at FF by 13.3 ps until the gates kept the write enable's hold buffers. The top's stages equal r33's up to its final stage (setup -49.5 ps, hold
--26.6 ps, one router spacing at `rx3_data[16]`, spares 3.13%). Its ECO stage keeps a pass of new
-cells and wires only when the check of the pass's routing windows finds no violation, and none
-routed clean in r29 to r34. Otherwise it writes the database of its threshold swaps, which has the
-final stage's wires. In sign-off runs of every check but bench, coverage, mutants and DRC (r35)
-that database failed one M3 spacing (`rx3_data[16]` against VDD), hold by 11.3 ps at FF and 3.4 ps
-at TT on one scan input, and slew by 17.5 ps on one pin, and passed the rest, among them LVS,
-equivalence, gate-level simulation, port skew (32.2 ps at worst against 40.7 ps) and IR drop. Its
-DRC was stopped unfinished. Its scan flush and layout checks pass, and flat timing misses setup by
-1.5 ps at SS and hold by 11.3 ps at FF. The top's B0 stage stops on this A0 (see the open items), so the top's B0 has no sign-off
-run on r32 to r35.
+The design is **not signed off**: no single `make signoff` run has yet given SIGNOFF PASS at
+every level. The partition gives **SIGNOFF PASS** (r35, setup +2.9 ps, hold +7.8 ps), and so does
+its revision B0 (setup +1.5 ps, hold +7.1 ps). The top's stages up to its final stage equal r33's
+(setup -49.5 ps, hold -26.6 ps, one router spacing at `rx3_data[16]`, spares 3.13%). In run r36
+its ECO stage closed A0 with no new cell: clock buffers and data cells took other threshold
+flavours, and the pin of `rx3_data[16]` moved 36 nm with its wire. Sign-off of that database
+passed every check, 28 in one run and DRC in a run of its own (the deck on the 706 of the die's
+3,528 windows that sign-off draws), with setup +5.0 ps,
+hold +0.46 ps and the worst port register 30.5 ps from the mean against 40.7 ps. Flat timing,
+scan flush and layout checks pass on it, and its hand-off constraints name sign-off's reference
+registers. The
+top's B0 gates were written again so that they find every A0 net by a rule, and the B0 top was
+built on r36's A0 with 30 spare cells. Its sign-off without DRC failed only the two goals that
+count cells by name, since the four hold flops are spares renamed to the hold register's names
+(a 'tool:' row in signoff/pending; the layer XOR below M1 shows every cell in place), with setup
++5.0 ps and hold +0.46 ps, and its DRC had not finished when this was written. Its scan flush
+fails on those four flops, which no chain reaches.
 There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
 the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
 register at the top was kept apart for the reason given in r26, and the status read's start waits
@@ -50,24 +53,24 @@ and IR drop are estimates.
 | shaper frame | about 2,400 cycles | 2,172 | bench `workload` (status word 2), b3a36c8 | met |
 | placed setup slack | within 5% of the period (-41 ps) | fce_link +22.1 ps, top +32.6 ps | r28 (r21 the same) | met |
 | timing, fce_link | setup and hold not negative, SS and FF | setup +2.9 ps (SS), hold +7.8 ps; B0 setup +1.5 ps, hold +7.1 ps (the first B0 stage of r32 failed hold at FF by 13.3 ps) | sign-off of r32 (8430288, B0 81f682a) | met |
-| timing, despina_fce | setup and hold not negative, SS and FF | setup +4.2 ps (SS), hold +11.1 ps on r30's database; the rebuilt top's ECO database (threshold swaps): setup +4.7 ps, hold -11.3 ps at FF and -3.4 ps at TT on `u_summer2.result[14]`'s scan input | full sign-off of r30's ECO stage (1ce8f9a), r31; sign-off of r35's ECO database (5b4c44f), routing, slack, clocks, electrical, placement and structure, recorded | open for r35 |
-| flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +4.2 ps and hold +3.3 ps at SS, hold +9.3 ps at FF (r31); the rebuilt top's ECO database: setup -1.5 ps in `func` at SS (`u_link0/stat_ready` to `u_status.selected_ready`), hold +2.9 ps at SS, hold -11.3 ps at FF in both modes (3 endpoints, the scan input of `u_summer2.result[14]` as in sign-off) | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r31 (1ce8f9a), r28 and r35 | met in r31, open for r35 |
-| router violations | 0 | fce_link 0, its B0 0; top 1 after 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage (r30); the rebuilt top's ECO database keeps that one, which sign-off's routing check reads as 1 M3 spacing | r28, r30, r35 | met in r30's top, open for r35 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both levels of A0 and in the partition's B0 (r28, and again in r31's clean run), the top with the deck on 706 of 3,528 windows; the top's B0 clean in DRC, LVS and gate-level simulation, and failing equiv and rtl on four hold flip-flops; both revisions of the partition clean again in r35; the rebuilt top's ECO database passes LVS, equivalence and gate-level simulation, and its DRC was stopped unfinished | sign-off of r28, r31 and r35 | met in r31's A0, DRC open for r35's top, B0 top open |
-| slew | Liberty limits | none over at either level (top 309.1 ps against 320 ps) in r31; the rebuilt top's ECO database: 337.5 ps at `_23846_/B` (a load of net3107) against 320 ps | sign-off of r28, r31 and r35 | met in r31, open for r35 |
-| clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 52.5 ps; the rebuilt top's ECO database 54.1 ps) | sign-off of r28, r31 and r35 | met |
-| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 20.5 ps (SS), 19.7 ps (TT), 19.5 ps (FF) (r31); the rebuilt top's ECO database 32.2 ps (SS), 27.7 ps (TT), 30.6 ps (FF) | sign-off of r28, r31 and r35 | met |
+| timing, despina_fce | setup and hold not negative, SS and FF | setup +5.0 ps (SS), hold +0.46 ps (FF), +5.9 ps (TT), +4.4 ps (SS) in both modes; B0 setup +5.0 ps, hold +0.46 ps | sign-off of r36's ECO stage (1ba64ae) and B0 (9b70ff9) | met |
+| flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +5.0 ps and hold +8.3 ps at SS, hold +0.5 ps at FF, in A0 and in B0 | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r36 (1ba64ae, B0 9b70ff9) | met |
+| router violations | 0 | fce_link 0, its B0 0; top 1 after its final stage's 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage moves that pin with its wire | r28, r36 | met |
+| DRC, LVS, equivalence, gate-level simulation | clean | both revisions of the partition clean (r28, r31, r35); the top's A0 clean in all four, DRC with the deck on 706 of 3,528 windows (r36); the top's B0 clean in LVS, equivalence and gate-level simulation, its DRC unfinished (r36) | sign-off of r35 (partition) and r36 (top, 1ba64ae, B0 9b70ff9) | met in A0, B0 top's DRC open |
+| slew | Liberty limits | none over at either level; top 314.6 ps at `_23846_/B` against 320 ps | sign-off of r32 (partition) and r36 (top) | met |
+| clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 54.1 ps) | sign-off of r32 and r36 | met |
+| port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 30.5 ps (SS), 24.9 ps (TT), 29.7 ps (FF) | sign-off of r32 and r36 | met |
 | IR drop, fce_link | 1.0% inside a partition | passes at 72.8 mW | sign-off of r32 | met |
-| IR drop, despina_fce | 2.0% at the top | 1.21% at 593 mW, the partitions' power included (r31); 1.21% at 593.4 mW on the rebuilt top's ECO database (r35) | sign-off of r31 and r35 | met |
+| IR drop, despina_fce | 2.0% at the top | 1.21% at 593.4 mW, the partitions' power included | sign-off of r36 | met |
 | insertion and skew | reported | fce_link 271.9 to 338.5 ps (mean 298.0 ps), skew 66.5 ps at SS (r32); top registers 842.9 to 1,117.8 ps (mean 883.7 ps), partition flops 880.5 to 913.8 ps at SS (r31) | `scripts/clock_report.tcl` | reported |
 | cells per partition | 29,000 estimated; 58,000 planned in the limits | 58,248 synthesized | r21 | within 1.5 x planned |
 | partition utilization | 53% within one point, routed | 53.74% | `scripts/check_layout.tcl`, r32 | met |
 | cell area growth, synthesis to routing | 15 to 25% (review R10) | +21% (7,546 to 9,147 um2) | r21 | as expected |
-| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 16.28% (top, r35 ECO database) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 8.84% (fce_link, r32), 16.32% (top, r36) | `scripts/check_layout.tcl` | met |
 | routing layers | M1 to M5 in the partition, M1 to M7 at the top | highest M5 and M7, nothing in the notch | r28 | met |
-| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) at r33's final stage (r32: 2.96%) | `scripts/check_layout.tcl` | met (the top's ECO database of r35 reads the same) |
+| spare cells | at least 3% of cell area (at most 3.5%), every point within 25 um, spare flops within 25 um | fce_link 3.06%, 22.5 um, 23.6 um (r32, A0 and B0); top 3.13%, 22.3 um, 23.0 um (`clk_core`) and 22.6 um (`clk_cfg`) (r36) | `scripts/check_layout.tcl` | met |
 | channels | at most 12 um | 11.664 um | r28 | met |
-| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 at r33's final stage and on r35's ECO database (465 in r31), all pass | `scripts/scan_flush.py` | met |
+| scan | every chain shifts | fce_link 8 chains of 964 or 965 flops (r32, A0 and B0); top 16 chains of 4,007 or 4,008 flops and one of 466 (r36, A0 and B0); the B0 top's 4 hold flops, spare flops renamed, are on no chain (r36) | `scripts/scan_flush.py` | met in A0, B0 top open |
 | CI time | about 20 minutes | 1,131 s on a quiet machine (46a43b9, r32); 1,266 s beside the top's ECO stage (ffaed0a, r34); 2,838 s beside the top's detailed route and the partition's B0 stage, 17 steps passed (5b4c44f, r35) | `.ci/run` from a clean clone with an empty HOME | met on a quiet machine |
 | coverage | 90% of lines and branches | passes at both levels | signoff `coverage`, r28 | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | signoff `mutants`, r28 | met, in CI |
@@ -83,39 +86,30 @@ project's own checks: scan flush, four-state simulation, reset paths, clock repo
 flat timing and the layer XOR below M1, each seen to fail on its bad input in tests/cases. The
 partition passes its full sign-off run (SIGNOFF PASS in r32, recorded in runs/signoff.csv) and its
 layout targets and scan flush; its ECO stage met setup with three threshold swaps that change no
-wire. The top passed its full sign-off run on the ECO stage of commit 1ce8f9a (SIGNOFF PASS in r31),
-with flat timing, layout targets, scan flush, four-state simulation, reset-path check and clock
-report, on the layout from before the status read mend. CI passes, in 19 minutes on a quiet machine (r32) and in 47 beside the top's detailed route (r35). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
+wire. The top's A0 of r36 passes every sign-off check in two runs (DRC alone in the second), with
+flat timing, layout targets, scan flush and hand-off constraints that name sign-off's reference
+registers; its ECO stage closes it with threshold flavours and one pin moved with its wire. CI passes, in 19 minutes on a quiet machine (r32) and in 47 beside the top's detailed route (r35). Revision B0's RTL and bench patches, its runs and its sign-off configurations pass
 lock, design and bench (eco/, `make b0-function`).
+The hand-off constraints of both levels and both revisions name the port budgets' reference
+register that each sign-off run chose, in both modes and at every corner (the partition's A0 in
+r32, the rest in r36).
 Review case C5 is closed as no fault: port budgets count from the mean clock arrival.
 
 Open:
 
-- The rebuilt top (status read mend, spares for 25% growth) reaches setup -49.5 ps and hold
-  -26.6 ps at its final stage, on the summers' paths between the corner region and the strip,
-  whose clocks arrive up to 179 ps apart at SS. Its ECO stage's clock balance and threshold swaps
-  reach setup +3.96 ps and hold -11.34 ps on the flow's extraction. The rest needs new cells and
-  wires (a delay cell at `u_summer2.result[14]`'s scan input, the pin move of `rx3_data[16]`, clock
-  pin moves), and the pass that makes them routes 11 nets in three windows, none holding a
-  partition. In r34 the router left no violation in its windows, but the check of the spliced
-  wiring found corner spacings and end-of-line keep-outs to held nets, which the router does not
-  keep from special wiring (r34_top_eco.rst). In r35 the router itself left up to 9 violations in
-  the same windows, and the check found 632. The stage therefore keeps the database of its threshold
-  swaps, and the three sign-off items in signoff/pending stay open (r35_clean_build.rst). The
-  faster flavour of net3107's driver (315 ps) changes no wire but is made inside the pass, so it
-  is dropped with it.
-- The hand-off constraints of the partition name the port budgets' reference register that
-  sign-off chose, in both modes and at every corner (r32). The top's have not been compared with
-  its sign-off run.
+- The top's ECO pass of new cells and wires has not routed clean since r29. It routes its changed
+  nets in windows with every other net held as special wiring, and the check of the spliced wiring
+  finds shorts, corner spacings and end-of-line keep-outs to nets of the window (in r36 207, 168 and
+  146 in three rounds, for one delay cell and its 2 nets). r36's A0 needs no pass, since the
+  flavours and the pin move close it, but the stage still runs one for its hold endpoint at
+  +0.46 ps, under its trigger of 1 ps, and drops it after about 40 minutes (r36_top_flavour_closure.rst).
 - `make signoff` also runs the four-state simulation, scan flush, layout checks and flat timing on
   revision B0; a whole run from a clean clone has not been timed against the six-hour aim. In r35
   the partition was built to its views in 116 minutes (detailed route 76), and the top from its
   floorplan to its final stage in 147 (global route 12, detailed route 110), beside the
-  partition's sign-off, its B0 stage and CI. The top's ECO stage took about 20 minutes to its
-  threshold swaps' database, and its first pass 123 minutes for its first round of window
-  routing, after which the check found 632 violations. The stage was stopped in its second
-  round, so with up to three rounds a whole run can spend several hours there before the stage
-  writes the threshold swaps' database.
+  partition's sign-off, its B0 stage and CI. In r36 the top's ECO stage took 55 minutes, 40 of
+  them in the pass that it drops, the top's B0 stage 43 minutes, and the sign-off runs of the
+  top's A0 about 50 minutes without DRC and 139 minutes for DRC alone on 10 jobs.
 - The global router's parasitics of the eastern clock trunk read about twice the extraction's
   capacitance (65.2 fF against 41.0 fF on `clktrunk_east_3_net`, 159 ps against 38 ps), so the
   repairs on the global routes see the strip's registers late and put hold buffers on paths that
@@ -168,16 +162,16 @@ Open:
 - Revision B0: the partition's B0 stage on r32's A0 failed sign-off hold at FF by 13.3 ps
   (`u_lane0.write_enable` to the delay-line macros' `we_in`) while a gate read the flop's own
   output ahead of its two hold buffers; each gate now reads the net that its loads read, and the
-  partition's B0 then gave SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). On r35's A0 the top's B0
-  stage stops at once, since its gate list takes the answer strobe's inverse from the input of an
-  INVx1 that drives the strobe, and the status read mend's netlist drives it with a NOR2x1. The
-  gate list has to be written again for the current A0, so the B0 top's sign-off and its checks
-  do not run in `make signoff`. On r31's A0 it
-  routed clean and its sign-off failed only equiv and rtl on the four hold flip-flops, which now
-  keep the register's polarity and name; the word gates now stand beside their word flops for
-  r31's slew miss (363.9 ps at `cfg_out_data[26]`), not yet seen to pass. Both levels' B0 GDS
-  matched A0 below M1 in r31 (`scripts/layer_xor.py`); the comparison has not run on r32 to r35. Release
-  1.0 waits for a clean `make signoff` that passes.
+  partition's B0 gives SIGNOFF PASS (setup +1.5 ps, hold +7.1 ps). The top's B0 gates find every
+  A0 net by a rule (doc/eco.rst), and on r36's A0 they took 30 spare cells and routed clean in three
+  rounds. Sign-off of the B0 top (r36, every check but DRC) passed equivalence to the B0 RTL,
+  gate-level simulation with the queued read after a core reset, timing and routing, and failed
+  the goals `cells_added` and `cells_removed` (4 each), which count cells by name: the four hold
+  flops are spare flops renamed to the hold register's names, which have no reset, so that
+  equivalence can pair them. The layer XOR below M1 passes, so no cell was added, moved or
+  resized. The B0 top's scan flush fails on the same four flops, since no chain reaches the 8
+  spare flops that the change uses. Flat timing of the B0 top passes as A0's does. The B0 top's DRC
+  had not finished when this was written. Release 1.0 waits for a clean `make signoff` that passes.
 
 ## Building and testing
 
@@ -193,7 +187,11 @@ level's hand-off views (GDS, LEF, timing views at SS, TT and FF, netlist, extrac
 constraints by mode and corner) into build/handoff/a0, and those of revision B0 into build/handoff/b0
 (`make handoff-b0` alone). `make b0-rtl` patches copies of the RTL and the top
 bench with revision B0's changes, and `make b0-function`, `make b0-on-a0` and `make b0-cases` run
-its sign-off function checks, its runs on A0 (which must fail) and its bad inputs.
+its sign-off function checks, its runs on A0 (which must fail) and its bad inputs. The file
+eco/despina_fce_b0_gates_r31.tcl keeps the top's B0 gate list as last written for the A0 top of
+commit 1ce8f9a (r31), which took the answer strobe's inverse at the input of an INVx1. It runs only
+on that layout, with that commit's flow in place of flow/despina_fce/eco_b0.tcl, and neither the
+build nor CI uses it.
 `make signoff` builds both revisions of both levels, runs `signoff` on each of the four
 configurations and the project's own checks (scan flush, four-state simulation, layout targets
 and flat timing on the sign-off runs' netlists and extractions, each on both revisions, and the
