@@ -185,6 +185,6 @@ constraints file names the reference register of the B0 sign-off run at its corn
 
 The gate-level run that must fail before the repair, on the B0 top built on r31's A0, was not
 repeated: that netlist is no longer in the build folder. The B0 top's DRC (``--only drc -j 9``,
-its own output folder) was still running when this record was written.
+its own output folder) passed on the same 706 windows in 7,374 s.
 
 Not run in r36: a whole ``make signoff`` from a clean checkout, and CI on these commits.

@@ -36,8 +36,8 @@ top's B0 gates were written again so that they find every A0 net by a rule, and 
 built on r36's A0 with 30 spare cells. Its sign-off without DRC failed only the two goals that
 count cells by name, since the four hold flops are spares renamed to the hold register's names
 (a 'tool:' row in signoff/pending; the layer XOR below M1 shows every cell in place), with setup
-+5.0 ps and hold +0.46 ps, and its DRC had not finished when this was written. Its scan flush
-fails on those four flops, which no chain reaches.
++5.0 ps and hold +0.46 ps, and its DRC passed in a run of its own. Its scan flush fails on those
+four flops, which no chain reaches.
 There is no release 1.0. RTL is frozen (see the specification, *Outline at RTL freeze*); since then
 the shaper's frame queue was rewritten for the reason given in run r17, each partition's reset
 register at the top was kept apart for the reason given in r26, and the status read's start waits
@@ -56,7 +56,7 @@ and IR drop are estimates.
 | timing, despina_fce | setup and hold not negative, SS and FF | setup +5.0 ps (SS), hold +0.46 ps (FF), +5.9 ps (TT), +4.4 ps (SS) in both modes; B0 setup +5.0 ps, hold +0.46 ps | sign-off of r36's ECO stage (1ba64ae) and B0 (9b70ff9) | met |
 | flat timing, both levels | setup and hold not negative, every mode at SS and FF | passes in both modes at SS and FF: setup +5.0 ps and hold +8.3 ps at SS, hold +0.5 ps at FF, in A0 and in B0 | `scripts/flat_timing.tcl` on the sign-off runs' netlists and extractions, r36 (1ba64ae, B0 9b70ff9) | met |
 | router violations | 0 | fce_link 0, its B0 0; top 1 after its final stage's 30 iterations (`rx3_data[16]` against a VDD via stack), 0 after the ECO stage moves that pin with its wire | r28, r36 | met |
-| DRC, LVS, equivalence, gate-level simulation | clean | both revisions of the partition clean (r28, r31, r35); the top's A0 clean in all four, DRC with the deck on 706 of 3,528 windows (r36); the top's B0 clean in LVS, equivalence and gate-level simulation, its DRC unfinished (r36) | sign-off of r35 (partition) and r36 (top, 1ba64ae, B0 9b70ff9) | met in A0, B0 top's DRC open |
+| DRC, LVS, equivalence, gate-level simulation | clean | both revisions of the partition clean (r28, r31, r35); the top's A0 clean in all four, DRC with the deck on 706 of 3,528 windows (r36); the top's B0 clean in all four, DRC on the same windows (r36) | sign-off of r35 (partition) and r36 (top, 1ba64ae, B0 9b70ff9) | met |
 | slew | Liberty limits | none over at either level; top 314.6 ps at `_23846_/B` against 320 ps | sign-off of r32 (partition) and r36 (top) | met |
 | clock slew | 60 ps at TT | none over at either level (fce_link 46.3 ps, top 54.1 ps) | sign-off of r32 and r36 | met |
 | port registers' clock | within 5% of the period (40.7 ps) of the mean arrival, every corner | fce_link 15.2 ps at worst (FF); top 30.5 ps (SS), 24.9 ps (TT), 29.7 ps (FF) | sign-off of r32 and r36 | met |
@@ -170,8 +170,8 @@ Open:
   flops are spare flops renamed to the hold register's names, which have no reset, so that
   equivalence can pair them. The layer XOR below M1 passes, so no cell was added, moved or
   resized. The B0 top's scan flush fails on the same four flops, since no chain reaches the 8
-  spare flops that the change uses. Flat timing of the B0 top passes as A0's does. The B0 top's DRC
-  had not finished when this was written. Release 1.0 waits for a clean `make signoff` that passes.
+  spare flops that the change uses. Flat timing of the B0 top passes as A0's does, and its DRC passes in a run
+  of its own (123 minutes on 9 jobs). Release 1.0 waits for a clean `make signoff` that passes.
 
 ## Building and testing
 
